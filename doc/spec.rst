@@ -316,6 +316,32 @@ is being changed. Configuration is handled one packet at a time, so a start
 can never overtake an accepted load. The acquisition clock gate is open while
 a twiddle write is pending.
 
+Acquisition clocks
+------------------
+
+The acquisition unit runs on a gated copy of ``clk_dsp``, which is open
+while an acquisition runs, while a twiddle write is pending and while the
+synchronized ``rst_dsp_n`` is asserted. Each of its 18 SRAMs gates that clock
+once more. Its gate passes an edge only in a cycle in which the macro's own
+chip enable is high, which is exactly the cycle of a read or write, so an
+idle macro sees no clock. The chip enable comes from a register on the same
+clock, and a macro keeps its array and its read data when its chip enable is
+low, so the gates change no result. The two delay-line register files are
+read and written in every cycle and run on the free clock. ``scan_en`` opens
+every gate.
+
+=============  ======  =====================================================
+Gate           Count   Open in a cycle when
+=============  ======  =====================================================
+acquisition    1       an acquisition runs, a twiddle write is pending, or
+                       the synchronized ``rst_dsp_n`` is asserted
+capture bank   8       the bank is written by the capture or the transform,
+                       or read by the transform
+twiddle bank   2       the bank is written by a twiddle load or read by the
+                       transform
+average bank   8       the bank is read or written by the power average
+=============  ======  =====================================================
+
 Transmit pipe
 -------------
 

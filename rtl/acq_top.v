@@ -3,7 +3,8 @@
 // each bin's power into the average banks; after the last frame the peak bin
 // becomes the coarse offset. Everything here except the status registers runs
 // on one gated clock, which is open while the unit works, while a twiddle write
-// is pending and during reset.
+// is pending and during reset. Each SRAM gates that clock once more with its
+// own enable.
 module acq_top #(
     parameter FFT_MULTS = 1
 ) (
@@ -126,6 +127,7 @@ acq_cap_port u_cap_port (
 
 sram_256x64 cap_bank_0 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(cap_ce[0]),
     .we(cap_we[0]),
     .addr(cap_addr[7:0]),
@@ -135,6 +137,7 @@ sram_256x64 cap_bank_0 (
 
 sram_256x64 cap_bank_1 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(cap_ce[1]),
     .we(cap_we[1]),
     .addr(cap_addr[15:8]),
@@ -144,6 +147,7 @@ sram_256x64 cap_bank_1 (
 
 sram_256x64 cap_bank_2 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(cap_ce[2]),
     .we(cap_we[2]),
     .addr(cap_addr[23:16]),
@@ -153,6 +157,7 @@ sram_256x64 cap_bank_2 (
 
 sram_256x64 cap_bank_3 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(cap_ce[3]),
     .we(cap_we[3]),
     .addr(cap_addr[31:24]),
@@ -162,6 +167,7 @@ sram_256x64 cap_bank_3 (
 
 sram_256x64 cap_bank_4 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(cap_ce[4]),
     .we(cap_we[4]),
     .addr(cap_addr[39:32]),
@@ -171,6 +177,7 @@ sram_256x64 cap_bank_4 (
 
 sram_256x64 cap_bank_5 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(cap_ce[5]),
     .we(cap_we[5]),
     .addr(cap_addr[47:40]),
@@ -180,6 +187,7 @@ sram_256x64 cap_bank_5 (
 
 sram_256x64 cap_bank_6 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(cap_ce[6]),
     .we(cap_we[6]),
     .addr(cap_addr[55:48]),
@@ -189,6 +197,7 @@ sram_256x64 cap_bank_6 (
 
 sram_256x64 cap_bank_7 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(cap_ce[7]),
     .we(cap_we[7]),
     .addr(cap_addr[63:56]),
@@ -241,6 +250,7 @@ acq_twiddle u_twiddle (
 
 sram_256x32 tw_bank_0 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(tw_ce[0]),
     .we(tw_we[0]),
     .addr(tw_addr),
@@ -250,6 +260,7 @@ sram_256x32 tw_bank_0 (
 
 sram_256x32 tw_bank_1 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(tw_ce[1]),
     .we(tw_we[1]),
     .addr(tw_addr),
@@ -354,6 +365,7 @@ acq_average u_average (
 
 sram_256x32 avg_bank_0 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(avg_ce[0]),
     .we(avg_we[0]),
     .addr(avg_addr[7:0]),
@@ -363,6 +375,7 @@ sram_256x32 avg_bank_0 (
 
 sram_256x32 avg_bank_1 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(avg_ce[1]),
     .we(avg_we[1]),
     .addr(avg_addr[15:8]),
@@ -372,6 +385,7 @@ sram_256x32 avg_bank_1 (
 
 sram_256x32 avg_bank_2 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(avg_ce[2]),
     .we(avg_we[2]),
     .addr(avg_addr[23:16]),
@@ -381,6 +395,7 @@ sram_256x32 avg_bank_2 (
 
 sram_256x32 avg_bank_3 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(avg_ce[3]),
     .we(avg_we[3]),
     .addr(avg_addr[31:24]),
@@ -390,6 +405,7 @@ sram_256x32 avg_bank_3 (
 
 sram_256x32 avg_bank_4 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(avg_ce[4]),
     .we(avg_we[4]),
     .addr(avg_addr[39:32]),
@@ -399,6 +415,7 @@ sram_256x32 avg_bank_4 (
 
 sram_256x32 avg_bank_5 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(avg_ce[5]),
     .we(avg_we[5]),
     .addr(avg_addr[47:40]),
@@ -408,6 +425,7 @@ sram_256x32 avg_bank_5 (
 
 sram_256x32 avg_bank_6 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(avg_ce[6]),
     .we(avg_we[6]),
     .addr(avg_addr[55:48]),
@@ -417,6 +435,7 @@ sram_256x32 avg_bank_6 (
 
 sram_256x32 avg_bank_7 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(avg_ce[7]),
     .we(avg_we[7]),
     .addr(avg_addr[63:56]),

@@ -1,6 +1,7 @@
-// 256x32 single-port SRAM
+// 256x32 single-port SRAM behind its own clock gate
 module sram_256x32 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        ce,
     input  wire        we,
     input  wire [7:0]  addr,
@@ -8,8 +9,19 @@ module sram_256x32 (
     output wire [31:0] rdata
 );
 
-fakeram7_256x32 u_mem (
+// The macro draws clock power on every edge, idle or not, so its clock runs only in cycles with ce
+// high. An idle edge would change neither the array nor rd_out.
+wire mem_clk;
+
+clock_gate u_clock_gate (
     .clk(clk),
+    .enable(ce),
+    .test_enable(scan_en),
+    .gclk(mem_clk)
+);
+
+fakeram7_256x32 u_mem (
+    .clk(mem_clk),
     .ce_in(ce),
     .we_in(we),
     .addr_in(addr),

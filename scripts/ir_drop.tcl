@@ -55,6 +55,27 @@ if {[info exists ::env(IR_GRID)] && $::env(IR_GRID) ne ""} {
 
     lassign $::env(IR_GRID) m5_width m5_pitch m6_width m6_pitch m7_width m7_pitch
 
+    # IR_PLACE moves macros before the trial grid is built, as "instance x y orientation; ...",
+    # with the lower left corner in um, so that a floorplan change can be judged on one database.
+    if {[info exists ::env(IR_PLACE)]} {
+        foreach move [split $::env(IR_PLACE) ";"] {
+            if {[string trim $move] eq ""} {
+                continue
+            }
+            lassign $move name x y orientation
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "ir_drop: IR_PLACE names $name, which is not in the database"
+            }
+            $inst setPlacementStatus PLACED
+            $inst setOrient $orientation
+            $inst setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] \
+                [expr {round($y * [$block getDbUnitsPerMicron])}]
+            $inst setPlacementStatus FIRM
+            puts "ir_drop: $name moved to ($x, $y) $orientation"
+        }
+    }
+
     source [file join [file dirname [info script]] .. flow pdn_grid.tcl]
 }
 
@@ -96,8 +117,16 @@ foreach layer_name {M5 M6 M7} {
 
 # Instance powers
 # Each instance takes its power from the sign-off workload's table, and each SRAM the
-# specification's fixed power in place of its Liberty power.
+# specification's fixed power in place of its Liberty power. IR_SRAM_POWER = table keeps the
+# table's SRAM powers, which is the sign-off count.
 set fixed_mw [dict create fakeram_256x64 1.5 fakeram7_256x32 0.9 fakeregfile_64x64 0.6]
+if {[info exists ::env(IR_SRAM_POWER)] && $::env(IR_SRAM_POWER) ne "spec"} {
+    if {$::env(IR_SRAM_POWER) ne "table"} {
+        error "ir_drop: IR_SRAM_POWER is $::env(IR_SRAM_POWER), not spec or table"
+    }
+    set fixed_mw [dict create]
+    puts "ir_drop: SRAM powers from the table"
+}
 set watts [dict create]
 set channel [open $::env(IR_POWER) r]
 if {[lindex [split [gets $channel] "\t"] 5] ne "total_w"} {

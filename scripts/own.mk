@@ -17,7 +17,7 @@ endif
 # The IR check takes each instance's power from the sign-off run's workload.
 IR_POWER ?= build/signoff/foe/power/instances.tsv
 
-.PHONY: scan-shift reset-x metrics layers pilot-latency ir-drop own-checks
+.PHONY: scan-shift reset-x metrics layers pilot-latency ir-drop gate-test-pin own-checks
 
 scan-shift:
 	@mkdir -p $(OWN_BUILD)
@@ -52,10 +52,14 @@ ir-drop:
 	done; \
 	exit $$status
 
+gate-test-pin:
+	@mkdir -p $(OWN_BUILD)
+	GATE_PIN_OUT=$(OWN_BUILD)/gate_test_pin scripts/gate_test_pin.sh 2>&1 | tee $(OWN_BUILD)/gate_test_pin.log
+
 # Every check runs, and the target fails if any of them failed.
 own-checks:
 	@status=0; \
-	for check in scan-shift reset-x metrics layers pilot-latency ir-drop; do \
+	for check in scan-shift reset-x metrics layers pilot-latency ir-drop gate-test-pin; do \
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "own-checks: $$check FAIL"; }; \
 	done; \
 	exit $$status
