@@ -257,3 +257,58 @@ the commit that the README names (``signoff run --only bench``).
        back before timing.
      - ``make view-check`` (model against block within 5 ps at SS, TT and
        FF), run 11 (final report equals the sign-off slacks)
+   * - 5.1
+     - The sign-off power report charges each SRAM 1.345 pJ on every clock
+       edge, idle or not. The 18 acquisition macros sat on the acquisition
+       gate, open for 81% of the workload, and drew 44.1 mW of 88.7 mW while
+       being accessed in 1% to 18% of the cycles.
+     - serious
+     - A clock gate in each acquisition SRAM wrapper, enabled by the
+       macro's own chip enable, with its test enable on ``scan_en``.
+     - ``runs/13_power_diagnosis.rst`` (power by kind and SRAM group), the
+       bench on the RTL and both netlists, run 13 (sign-off power)
+   * - 5.2
+     - With its Liberty power the delay line's register files (5.9 mW each,
+       read and written every cycle) were the worst point of the sign-off
+       IR check, 43 um above the fed south edge among the sample band's
+       logic. Gating the other SRAMs alone left 3.1%.
+     - serious
+     - D0 and D1 move into row S against the south edge, and A2 and A3
+       stand on them (``flow/floorplan.tcl``).
+     - ``runs/13_power_diagnosis.rst`` (trial on the run 12 database, 2.44%
+       and 2.33%), run 13 (sign-off ``ir``)
+   * - 5.3
+     - The new gate's test pin held high only clocks an idle macro, so no
+       bench can catch that mutant, and the mutant check's own analysis of
+       it does not finish on this design. The check then counts 25 of 30.
+     - moderate
+     - Argued in ``tb/README.rst``. ``scripts/gate_test_pin.sh`` proves, for
+       both wrappers, that the pin held high changes no output, and stands
+       in for the check in a ``tool:`` row.
+     - ``make gate-test-pin`` (two proofs, two covers, and a wrong macro
+       model that must fail)
+   * - 5.4
+     - The synthesized ICGx2 drives the 25 fF SRAM clock pin at 117 ps of
+       slew at SS. Hung on the tree's upper nets, the gates' clock pins saw
+       up to 267 ps.
+     - serious
+     - The tree step swaps each SRAM gate to ICGx8DC and feeds it from a
+       buffer of the leaf's size beside the macro, as the register files'
+       clock pins are fed.
+     - ``flow/cts.tcl`` slew report (gates and macros included), run 13
+   * - 5.5
+     - A leaf of 20 averager registers spanned a row S macro and reached
+       59.5 ps of clock-pin slew at TT against 60 ps. Smaller cluster
+       diameters left single registers on the tree's upper nets.
+     - moderate
+     - Leaves are held to 14 sinks at a diameter of 40 um.
+     - ``flow/cts.tcl`` trials on the run 13 placement (longest leaf 52 um
+       against 68 um), run 13 (sign-off ``clocks``)
+   * - 5.6
+     - A netlist with more cells would have moved the outline, which is
+       fixed at RTL freeze: the gated RTL synthesized to 9,598.5 um2 and
+       gave a die of 37,138 um2 against the goal of 37,090 to 37,093 um2.
+     - moderate
+     - ``flow/floorplan.tcl`` sizes the core from the cell area at freeze
+       (9,486.4 um2).
+     - ``make check_floorplan``, sign-off ``goals``

@@ -235,18 +235,27 @@ into row N1, row N2, the FFT band, the data band and row S::
      | FFT engine, capture write, transmit stage 1 (under C6|C7)          |
    W +--------------------------------------------------------------------+ E
      | input registers > mixer, CIC, CORDIC > NCO > sine, cosine          |
-     |            D0 D1 delay line > rotators > output registers          |
+     |            delay line > rotators > output registers                |
+     |          A2 | A3                                                   |
      +--------------------------------------------------------------------+
-     | A0 | A1   A2 | A3   averager, peak search   A4 | A5   A6 | A7      |
+     | A0 | A1   D0 | D1   averager, peak search   A4 | A5   A6 | A7      |
      |                                                   transmit stage 2 |
      +--------------------------------------------------------------------+
      south pins:  txb_out_* (aligned with txb_in_*)  scan_*
 
 ``|`` between two macros marks a pin channel. C0 to C7 are the capture banks,
 T0 and T1 the twiddle banks, A0 to A7 the average banks and D0 and D1 the
-delay line. The three macro rows take 3 x 42 = 126 um of the 213.8 um core
-height, which leaves about 87 um for the FFT band and the data band together.
-The data band must be at least 28 um tall to hold D0 and D1.
+delay line. D0 and D1 (28 um tall) sit in row S, against the south edge, and
+A2 and A3 stand on them and share their channel. The three macro rows take
+3 x 42 = 126 um of the 213.8 um core height, and A2 and A3 reach 28 um into
+the data band, which leaves about 87 um for the FFT band and the data band
+together.
+
+Up to release 1.0, D0 and D1 stood on A2 and A3. The register files are read
+and written in every cycle, and with their Liberty power (5.9 mW each) they
+were the worst point of the sign-off IR check, at 3.70%. Beside the fed south
+edge their current crosses the least grid, and A2 and A3 draw 0.2 mW each
+once their clocks are gated (``runs/13_power_diagnosis.rst``).
 
 Macro pairs and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,8 +306,8 @@ south         ``txb_out_*`` at the same x as ``txb_in_*``, ``scan_*``
 ============  ===========================================================
 
 The sample, estimate and lock pins are centred on the data band, which runs
-straight from the west pins to the east pins. Its only macros are D0 and D1,
-which the data path itself uses, so the sample bus crosses no macro row. At
+straight from the west pins to the east pins. Its only macros are A2 and A3
+at its west end, so the sample bus crosses no macro row. At
 one pin every second 48 nm track, the 129 input pins need 12.4 um of edge and
 the 178 output pins 17.1 um, both well inside the data band.
 
@@ -350,6 +359,21 @@ gated clock and would otherwise miss the write, and while the synchronized
 The enable is registered, so the gate follows its conditions one cycle late,
 and the reset length allows for that. No generated clock is defined on the
 gate output.
+
+Each acquisition SRAM has a second gate of the same kind in its wrapper, fed
+from the acquisition clock, with the macro's chip enable as its enable. The
+chip enable is a pin register on the same clock, so the gate opens for
+exactly the edge at which the macro reads or writes. The kit's views charge
+1.345 pJ on each clock edge, idle or not, so this takes the 18 macros from
+44.1 mW to about 8 mW in the sign-off count. The tree step takes every
+macro clock pin off the tree and afterwards feeds it from a buffer of the
+size of the leaf buffer that clocks the nearest register on its clock, on
+that leaf buffer's input, with the gate between the buffer and the macro.
+The gate is swapped to ICGx8DC there, since the synthesized ICGx2 drives the
+25 fF macro clock pin at 117 ps of slew at SS. The macro is then clocked one
+gate delay, 50 to 85 ps at SS, after its registers, which costs hold buffers
+at its inputs and leaves its read paths a full cycle. The delay-line
+register files are read and written in every cycle and keep the free clock.
 
 The two clocks are asynchronous. Configuration crosses each way through a
 toggle handshake whose data is held until the far side has taken it, with

@@ -15,26 +15,40 @@ estimate_parasitics -placement
 # the hold repair then pays for the difference at every SRAM input. We take the macro clock pins
 # off before the tree is built and give each one a buffer beside a leaf buffer of the register
 # tree afterwards. Each pin keeps the flops of its net, so that the nearest can be found again.
+# An SRAM behind a clock gate of its own is handled through that gate: the gate's clock pin comes
+# off the tree, and afterwards hangs on the buffer, with the gate beside the macro.
 set macro_clock_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter {ref_name=~fake*}] -filter {is_clock==1}] {
     set iterm [$block findITerm [get_full_name $pin]]
+    set driver [[$iterm getNet] getFirstOutput]
+    set gate ""
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        if {[llength [[$iterm getNet] getITerms]] != 2} {
+            error "cts: the clock gate of [[$iterm getInst] getName] drives more than the macro"
+        }
+        set gate [$driver getInst]
+        set iterm [$gate findITerm CLK]
+    }
     set flops {}
     foreach other [[$iterm getNet] getITerms] {
         if {[string match SDFH* [[[$other getInst] getMaster] getName]]} {
             lappend flops $other
         }
     }
-    lappend macro_clock_pins [list $iterm $flops]
+    lappend macro_clock_pins [list $iterm $flops $gate]
     $iterm disconnect
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 
 # Tree
 # LVT buffers, as for the flops. Sinks are clustered tightly, so that every leaf net stays short
-# enough for a clock-pin slew well under 60 ps at the slow corner.
+# enough for a clock-pin slew well under 60 ps at the slow corner. At 20 sinks a leaf took
+# averager registers from both sides of a row S macro, 33 um apart, and its pins reached 59.5 ps
+# at TT after routing. Smaller diameters left single registers on the upper nets of the tree, so
+# the leaves are held to 14 sinks instead.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -sink_clustering_enable -sink_clustering_size 14 -sink_clustering_max_diameter 40 \
     -repair_clock_nets
 
 # SRAM clock pins back on the register tree
@@ -42,8 +56,17 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
 # net, fed from that buffer's input, so that the macro sees the flops' arrival.
 set index 0
 foreach entry $macro_clock_pins {
-    lassign $entry iterm flops
-    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign $entry iterm flops gate
+    if {$gate eq ""} {
+        set macro_iterm $iterm
+    } else {
+        foreach other [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[[$other getInst] getName] ne [$gate getName]} {
+                set macro_iterm $other
+            }
+        }
+    }
+    lassign [$macro_iterm getAvgXY] found pin_x pin_y
     set nearest ""
     set best 1e12
     foreach flop $flops {
@@ -55,12 +78,12 @@ foreach entry $macro_clock_pins {
         }
     }
     if {$nearest eq ""} {
-        error "cts: no flop shares the clock of [[$iterm getInst] getName]"
+        error "cts: no flop shares the clock of [[$macro_iterm getInst] getName]"
     }
     set leaf [[$nearest getNet] getFirstOutput]
     set leaf_input [[$leaf getInst] findITerm A]
     if {$leaf_input eq "NULL"} {
-        error "cts: [[$iterm getInst] getName] would hang on [[$leaf getInst] getName], which is no buffer"
+        error "cts: [[$macro_iterm getInst] getName] would hang on [[$leaf getInst] getName], which is no buffer"
     }
 
     set name "clkbuf_macro_$index"
@@ -71,13 +94,37 @@ foreach entry $macro_clock_pins {
     [$buffer findITerm Y] connect $macro_net
     $iterm connect $macro_net
 
-    # The buffer starts just outside the pin edge and is legalized below.
-    set box [[$iterm getInst] getBBox]
+    # The synthesized ICGx2 drives the macro's 25 fF clock pin at 117 ps of slew at SS. ICGx8DC
+    # has the same function and pins and gives about 40 ps. The macro is then clocked one gate
+    # delay after its registers, which the hold repair allows for.
+    if {$gate ne ""} {
+        if {![$gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]]} {
+            error "cts: [$gate getName] could not take ICGx8DC_ASAP7_75t_L"
+        }
+        [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    }
+
+    # The buffer, and the gate between it and the macro, start just outside the pin edge and are
+    # legalized below.
+    set box [[$macro_iterm getInst] getBBox]
     set dbu [$block getDbUnitsPerMicron]
-    set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 2 * $dbu : [$box xMax] + 2 * $dbu}]
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name, beside [[$leaf getInst] getName]"
+    set chain [expr {$gate eq "" ? [list $buffer] : [list $gate $buffer]}]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMin] - 2 * $dbu}]
+        foreach inst $chain {
+            set x [expr {$x - [[$inst getMaster] getWidth]}]
+            $inst setLocation $x $pin_y
+            $inst setPlacementStatus PLACED
+        }
+    } else {
+        set x [expr {[$box xMax] + 2 * $dbu}]
+        foreach inst $chain {
+            $inst setLocation $x $pin_y
+            $inst setPlacementStatus PLACED
+            set x [expr {$x + [[$inst getMaster] getWidth]}]
+        }
+    }
+    puts "cts: [[$macro_iterm getInst] getName]/[[$macro_iterm getMTerm] getName] on $name, beside [[$leaf getInst] getName]"
     incr index
 }
 global_connect
@@ -130,19 +177,27 @@ report_clock_skew -setup -scenes SS
 report_clock_skew -hold -scenes FF
 
 # Clock-pin slew and arrival spread
-# The pin properties give the worst over both corners, which is the slow one. The mean arrival,
-# which the port budgets count from, is given for each corner.
+# The pin properties give the worst over both corners, which is the slow one. The slew covers the
+# clock gates' clock pins too. The mean arrival, which the port budgets count from, is given for
+# each corner.
 foreach clock {clk_dsp clk_cfg} {
     set worst_slew 0.0
     set worst_pin ""
     set earliest 1e9
     set latest -1e9
-    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter {is_clock==1}] {
+    set register_pins [get_pins -of_objects [all_registers -clock $clock] -filter {is_clock==1}]
+    set gate_pins {}
+    if {$clock eq "clk_dsp"} {
+        set gate_pins [get_pins -of_objects [get_cells -filter {ref_name=~ICG*}] -filter {is_clock==1}]
+    }
+    foreach pin [concat $register_pins $gate_pins] {
         set slew [get_property $pin slew_max]
         if {$slew > $worst_slew} {
             set worst_slew $slew
             set worst_pin [get_full_name $pin]
         }
+    }
+    foreach pin $register_pins {
         set arrival [get_property $pin arrival_max_rise]
         set earliest [expr {min($earliest, $arrival)}]
         set latest [expr {max($latest, $arrival)}]

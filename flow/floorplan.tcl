@@ -37,10 +37,12 @@ foreach inst [$block getInsts] {
 # Outline
 # The core is sized for 52% utilization at an aspect of 1.25. The width is snapped to the site and
 # M5 pitches (0.432 um), the height to the row and M4 pitches (2.16 um), so that every macro edge
-# that touches the core boundary keeps its pins on M4 tracks.
+# that touches the core boundary keeps its pins on M4 tracks. The outline was fixed at RTL freeze,
+# from the cell area synthesized then, so a later netlist keeps it.
 set utilization 0.52
 set aspect 1.25
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set freeze_cell_area 9486.4
+set core_target [expr {($freeze_cell_area + $macro_area) / $utilization}]
 set width [snap [expr {sqrt($core_target / $aspect)}] 0.432]
 set height [snap [expr {$width * $aspect}] 2.16]
 
@@ -142,18 +144,23 @@ if {$averager_width < $channel} {
 }
 set south_y [expr {ceil($bottom / 0.048 - 1e-9) * 0.048}]
 set x [place_pair u_acq.avg_bank_0 u_acq.avg_bank_1 $left $south_y]
-set x [place_pair u_acq.avg_bank_2 u_acq.avg_bank_3 $x $south_y]
+set delay_x $x
+set x [place_pair u_dp.dly_bank_0 u_dp.dly_bank_1 $x $south_y]
 set averager_x $x
 set x [place_pair u_acq.avg_bank_4 u_acq.avg_bank_5 [expr {$x + $averager_width}] $south_y]
 place_pair u_acq.avg_bank_6 u_acq.avg_bank_7 $x $south_y
 
 # Delay line
-# D0 and D1 stand on A2 and A3 and share their channel, which leaves no short row segment between
-# the two rows of macros. The sample band above them runs from the west pins to the east pins over
-# no macro.
-set delay_x [um [[[find_macro u_acq.avg_bank_2] getBBox] xMin]]
-place_pair u_dp.dly_bank_0 u_dp.dly_bank_1 $delay_x [expr {$south_y + $row_height}]
-set band_bottom [expr {$south_y + $row_height + $delay_height}]
+# D0 and D1 take the place of A2 and A3 in row S, against the south edge, and A2 and A3 stand on
+# them, sharing their channel, which leaves no short row segment between the macros. The register
+# files are read and written in every cycle, so with their Liberty power they are the densest load
+# of the block; beside the fed south edge their current crosses the least grid. The averager's
+# banks A2 and A3, which are clocked only when accessed, take the height above. The sample band
+# above them runs from the west pins to the east pins over no macro.
+# Their lower edge is snapped up to the M4 pitch, so that their pins stay on M4 tracks.
+set stack_y [expr {ceil(($south_y + $delay_height) / 0.048 - 1e-9) * 0.048}]
+place_pair u_acq.avg_bank_2 u_acq.avg_bank_3 $delay_x $stack_y
+set band_bottom [expr {$stack_y + $row_height}]
 set band_top $north2_y
 set band_centre [expr {($band_bottom + $band_top) / 2}]
 
