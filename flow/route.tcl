@@ -136,7 +136,10 @@ set overflow [report_regions]
 puts "route: global route overflow $overflow"
 
 # Timing at global route
+# The port budgets count from the register nearest the mean clock arrival, which is picked again
+# on these wires, as sign-off picks it on the extracted ones.
 estimate_parasitics -global_routing
+source constraints/func.sdc
 report_corners "global route before repair"
 
 # The repair is bounded, and scan_en is freed for hold, as after the tree. Hold takes a margin
@@ -149,6 +152,12 @@ repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 -max_utilization 75
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# Input ports take 20 ps more for the hold repair. Sign-off picks its reference register on the
+# extracted wires, and run 13, repaired with the 15 ps margin alone, missed hold from
+# txb_in_data[252] and scan_in[7] by up to 7.6 ps. The later reports of this stage carry it too.
+set_input_delay {*}$dsp_arrival -min -20 -add_delay [concat $west_inputs $transmit_inputs $dsp_scan_inputs]
+set_input_delay {*}$cfg_arrival -min -20 -add_delay [concat $cfg_inputs $cfg_scan_inputs]
 repair_timing -hold -hold_margin 15 -max_utilization 75
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
