@@ -158,6 +158,11 @@ set_false_path -hold -from [get_ports scan_en]
 # txb_in_data[252] and scan_in[7] by up to 7.6 ps. The later reports of this stage carry it too.
 set_input_delay {*}$dsp_arrival -min -20 -add_delay [concat $west_inputs $transmit_inputs $dsp_scan_inputs]
 set_input_delay {*}$cfg_arrival -min -20 -add_delay [concat $cfg_inputs $cfg_scan_inputs]
+
+# SRAM inputs take 15 ps more as well. Behind its gate a macro's clock comes later on the extracted
+# wires than on this estimate, and run 14's first route missed hold at a capture bank's ce_in by
+# 2.2 ps, 15 ps below the tree's estimate.
+set_clock_uncertainty -hold 23 [get_pins -of_objects [get_cells -filter {ref_name=~fake*}] -filter {is_clock==1}]
 repair_timing -hold -hold_margin 15 -max_utilization 75
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
