@@ -21,11 +21,14 @@ Run    Change                                 Stage      WNS (ps)  TNS (ns)   Ho
 10     grid within the deck's widths          sign-off   +27.6     0          +7.1   0         0      20,756    84,993
 11     M6 edge ties; delay-line check         sign-off   +21.3     0          +2.4   0         0      20,702    84,255
 12     release 1.0, clean checkout            sign-off   +21.3     0          +2.4   0         0      20,702    84,255
+13a    power split, IR trials on run 12       IR         n/a       n/a        n/a    n/a       n/a    n/a       n/a
+13     gated SRAMs, delay line in row S       sign-off   +24.6     0          -7.6   0         0      20,918    86,084
 =====  =====================================  =========  ========  =========  =====  ========  =====  ========  ==========
 
 Areas include the 9,597 um2 of macros (run 01 gives Liberty's figure). The
-records are ``01_first_synthesis.rst`` to ``12_release.rst``, with the IR
-split of run 11 in ``11_ir_diagnosis.rst``. Runs 05 and
+records are ``01_first_synthesis.rst`` to ``14_release.rst``, with the IR
+split of run 11 in ``11_ir_diagnosis.rst`` and the power split of run 12 in
+``13_power_diagnosis.rst``. Runs 05 and
 06 give the flow's own timing, which up to run 10 was reported without the
 extracted parasitics (see the run 11 record), runs 07 and 09 to 12 the
 signoff command's (setup at SS, hold at the worse of SS and FF). DRC counts

@@ -14,6 +14,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--power", required=True, help="sign-off power/instances.tsv")
 parser.add_argument("--activity", required=True, help="sign-off activity/activity.tcl")
 parser.add_argument("--frequency", type=float, default=1.0625e9, help="clk_dsp in Hz")
+parser.add_argument("--positions", help="instance, master, x, y in um (scripts/positions.tcl), for the supply "
+                    "current through each edge")
+parser.add_argument("--height", type=float, default=214.92, help="die height in um")
 parser.add_argument("--gated-estimate", help="write a copy of the power table in which each acquisition "
                     "SRAM's internal power is scaled from its clocked to its accessed cycles")
 args = parser.parse_args()
@@ -157,3 +160,28 @@ if args.gated_estimate:
             out.write(f"{name}\t{cell}\t{internal!r}\t{switching!r}\t{leakage!r}\t{watts!r}\n")
     print(f"\nGated estimate: acquisition SRAMs {1e3 * before:.2f} mW become {1e3 * after:.2f} mW, "
           f"total {1e3 * (total - before + after):.2f} mW; table in {args.gated_estimate}")
+
+# Supply current by edge: each instance's current is shared between the north and south edges in
+# proportion to its distance from the other edge, as for a uniform strap fed at both ends.
+if args.positions:
+    position = {}
+    with open(args.positions) as table:
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                fail(f"line not understood in {args.positions}: {line.strip()}")
+            position[fields[0]] = float(fields[3])
+    supply = 0.63
+    for label, spec in (("sign-off count", False), ("specification's SRAM powers", True)):
+        north = south = 0.0
+        for name, cell, internal, switching, leakage, watts in rows:
+            if name not in position:
+                fail(f"{name} has no position in {args.positions}")
+            if spec and cell in SPEC_W:
+                watts = SPEC_W[cell]
+            share = position[name] / args.height
+            north += watts * share
+            south += watts * (1 - share)
+        print(f"\nSupply current per rail, {label}: {1e3 * (north + south) / supply:.1f} mA, "
+              f"{1e3 * north / supply:.1f} mA through the north edge and {1e3 * south / supply:.1f} mA "
+              f"through the south edge")
