@@ -312,3 +312,29 @@ the commit that the README names (``signoff run --only bench``).
      - ``flow/floorplan.tcl`` sizes the core from the cell area at freeze
        (9,486.4 um2).
      - ``make check_floorplan``, sign-off ``goals``
+   * - 5.7
+     - The route stage repaired hold against the port budgets' reference
+       register picked on the tree's placement estimate. Sign-off picks it
+       again on the extracted wires, and two input ports missed hold by
+       up to 7.6 ps (run 13).
+     - serious
+     - The route stage sources the constraints again on the global-route
+       wires and gives input ports 20 ps more for its hold repair.
+     - run 14 (hold met at every port, worst +8.7 ps at FF)
+   * - 5.8
+     - Behind its clock gate an SRAM's clock arrives later on the extracted
+       wires than on the route stage's estimate, and a capture bank's
+       ``ce_in`` missed hold by 2.2 ps at FF on run 14's first route.
+     - serious
+     - The route stage's hold repair takes 15 ps more at the SRAM inputs.
+     - run 14 (hold met at every SRAM pin)
+   * - 5.9
+     - One placement buffer drives 68 loads, and on the extracted wires 12 of
+       them see 327.4 ps of slew at FF against 320 ps. The route stage's
+       slew repair works on estimated wires with a 15% margin.
+     - moderate
+     - Open in ``signoff/pending``. A swap of its two drivers to SLVT, with
+       no new routing, left 324.5 ps. A fanout bound or a larger margin at
+       the route stage's repair needs a new route.
+     - sign-off ``electrical`` (run 14)
+

@@ -465,20 +465,24 @@ the rest                            0.6
 total                               32.9
 ==================================  =====
 
-The parts are rounded. The sign-off command's own ``ir`` check adds each
-SRAM's Liberty power (55.9 mW at the workload) to the specification's figure
-and counts 111.0 mW in all, which gives 6.5% on VDD and 4.8% on VSS for
-run 10. ``make ir-drop`` applies the specification's SRAM powers alone and
-stands in for that check, as ``signoff/pending`` records.
+The parts are rounded. The sign-off command's own ``ir`` check takes each
+SRAM's Liberty power instead, which charges 1.345 pJ on every clock edge.
+Up to release 1.0 that gave 55.9 mW for the SRAMs and 3.7% at the delay
+line's register files. With a clock gate at each acquisition SRAM and the
+register files in row S, run 14 counts 19.6 mW for the SRAMs and 53.7 mW in
+all, and the check gives 2.40% on VDD and 2.31% on VSS
+(``runs/13_power_diagnosis.rst``, ``runs/14_release.rst``). ``make ir-drop``
+keeps the specification's SRAM powers as a second count.
 
 Most of the logic sits between y = 40 and 130 um. The SRAMs draw their
-current in four narrow bands:
+current in four bands (specification's powers, release 1.1 floorplan):
 
 ==========  ===================  ==========  ===========  ==========
 Row         Macros               Power       Current      y (um)
 ==========  ===================  ==========  ===========  ==========
-S           8 x 256x32           7.2 mW      11.4 mA      20 to 30
-data band   2 x 64x64            1.2 mW      1.9 mA       50 to 60
+S           6 x 256x32,          6.6 mW      10.5 mA      0 to 42
+            2 x 64x64
+data band   2 x 256x32           1.8 mW      2.9 mA       29 to 71
 N2          4 x 256x64, 2 x      7.8 mW      12.4 mA      150 to 160
             256x32
 N1          4 x 256x64           6.0 mW      9.5 mA       190 to 200

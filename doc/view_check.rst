@@ -6,7 +6,7 @@ a SPEF for each of SS, TT and FF, the LEF abstract, the netlists, and one SDC fo
 ``make view-check`` reads them back as the chip team will, each in a fresh OpenROAD session, and
 holds them against the block itself. It fails when a view does not read, when the model and the
 block differ by more than 5 ps at a port, or when a port budget is exceeded. The figures below
-come from run 12, the release run (``runs/12_release.rst``).
+come from run 14, the release run of release 1.1 (``runs/14_release.rst``).
 
 Constraints
 -----------
@@ -24,8 +24,8 @@ endpoints with the count of the session that wrote the file.
 =====  ===============  ============  ==============  ===========  =========  ======
 Mode   Setup, written   Setup, read   Hold, written   Hold, read   Unmatched  Result
 =====  ===============  ============  ==============  ===========  =========  ======
-func   18,472           18,472        18,466          18,466       0          pass
-shift  11,022           11,022        11,016          11,016       0          pass
+func   18,490           18,490        18,484          18,484       0          pass
+shift  10,901           10,901        10,895          10,895       0          pass
 =====  ===============  ============  ==============  ===========  =========  ======
 
 Timing model
@@ -52,73 +52,73 @@ because ``scan_en`` is held at 0 in the functional mode and has no arc.
 
 The setup and hold arcs are single values and agree exactly. The clock-to-output arcs are load
 tables built from the last driver, which leave out the wire from the driver to the pin. They
-differ from the block by 2.6 ps at most (run 12), so the 5 ps limit still catches a changed arc.
+differ from the block by 2.9 ps at most (run 14), so the 5 ps limit still catches a changed arc.
 
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
 Ports              Check            Model  Block  Difference  With OCV  Budget  Margin  Worst port
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-``din_*``          setup            -90.8  -90.8  0.0         -71.6     425.0   289.2   ``din_data[28]``
-``din_*``          hold             176.4  176.4  0.0         194.3     0.0     68.3    ``din_data[85]``
-``txb_in_*``       setup            -69.9  -69.9  0.0         -48.9     470.0   221.5   ``txb_in_data[34]``
-``txb_in_*``       hold             233.6  233.6  0.0         250.0     0.0     12.6    ``txb_in_data[253]``
-``cfg_in_*``       setup            222.2  222.2  0.0         239.7     1000.0  1104.8  ``cfg_in_valid``
-``cfg_in_*``       hold             25.2   25.2   0.0         32.6      0.0     39.8    ``cfg_in_data[0]``
-``cfg_out_ready``  setup            255.1  255.1  0.0         274.9     1000.0  1069.6  ``cfg_out_ready``
-``cfg_out_ready``  hold             20.2   20.2   0.0         28.1      0.0     44.3    ``cfg_out_ready``
-``scan_*``         setup            89.6   89.6   0.0         100.7     470.6   225.9   ``scan_in[0]``
-``scan_*``         hold             200.1  200.1  0.0         218.2     0.0     44.3    ``scan_in[7]``
-``dout_*``         clock-to-output  539.6  539.9  -0.3        566.8     375.0   241.9   ``dout_lock``
-``txb_out_*``      clock-to-output  584.3  586.6  -2.6        615.9     470.0   97.8    ``txb_out_data[37]``
-``cfg_out_*``      clock-to-output  271.7  271.9  -0.4        285.5     1000.0  1219.9  ``cfg_out_valid``
-``cfg_in_ready``   clock-to-output  313.6  313.9  -0.3        329.6     1000.0  1175.8  ``cfg_in_ready``
-``scan_out``       clock-to-output  504.1  504.4  -0.3        529.6     470.6   183.6   ``scan_out[7]``
+``din_*``          setup             -5.0   -5.0         0.0      18.4   425.0   207.0  ``din_data[93]``
+``din_*``          hold             123.7  123.7         0.0     144.3     0.0   110.5  ``din_valid``
+``txb_in_*``       setup             21.9   21.9         0.0      48.7   470.0   131.8  ``txb_in_data[22]``
+``txb_in_*``       hold             192.2  192.2         0.0     210.7     0.0    44.1  ``txb_in_data[211]``
+``cfg_in_*``       setup            222.5  222.5         0.0     241.4  1000.0  1091.2  ``cfg_in_valid``
+``cfg_in_*``       hold              -2.0   -2.0         0.0       8.0     0.0    76.4  ``cfg_in_valid``
+``cfg_out_ready``  setup            281.9  281.9         0.0     303.9  1000.0  1028.7  ``cfg_out_ready``
+``cfg_out_ready``  hold             -29.4  -29.4         0.0     -18.1     0.0   102.5  ``cfg_out_ready``
+``scan_*``         setup             72.2   72.2         0.0      84.2   470.6   165.8  ``scan_in[0]``
+``scan_*``         hold             107.8  107.8         0.0     130.8     0.0   103.9  ``scan_in[9]``
+``dout_*``         clock-to-output  496.0  496.2        -0.3     521.0   375.0   280.0  ``dout_lock``
+``txb_out_*``      clock-to-output  579.3  581.3        -2.9     610.4   470.0    95.6  ``txb_out_data[34]``
+``cfg_out_*``      clock-to-output  321.9  322.1        -0.7     338.2  1000.0  1179.2  ``cfg_out_valid``
+``cfg_in_ready``   clock-to-output  394.8  395.4        -0.6     415.2  1000.0  1102.2  ``cfg_in_ready``
+``scan_out``       clock-to-output  502.9  503.1        -0.4     528.3   470.6   177.1  ``scan_out[8]``
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
 
-Corner SS, mean clock arrival 270.6 ps on ``clk_dsp`` and 80.4 ps on ``clk_cfg``.
-
-=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-Ports              Check            Model  Block  Difference  With OCV  Budget  Margin  Worst port
-=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-``din_*``          setup            -86.9  -86.9  0.0         -72.6     425.0   348.8   ``din_data[28]``
-``din_*``          hold             146.1  146.1  0.0         159.7     0.0     44.3    ``din_data[9]``
-``txb_in_*``       setup            -68.7  -68.7  0.0         -52.6     470.0   283.8   ``txb_in_data[145]``
-``txb_in_*``       hold             179.5  179.5  0.0         192.4     0.0     11.6    ``txb_in_data[253]``
-``cfg_in_*``       setup            150.1  150.1  0.0         162.6     1000.0  1200.8  ``cfg_in_valid``
-``cfg_in_*``       hold             26.1   26.1   0.0         31.5      0.0     22.2    ``cfg_in_data[0]``
-``cfg_out_ready``  setup            167.7  167.7  0.0         181.4     1000.0  1182.0  ``cfg_out_ready``
-``cfg_out_ready``  hold             22.5   22.5   0.0         28.4      0.0     25.2    ``cfg_out_ready``
-``scan_*``         setup            66.0   66.0   0.0         74.6      470.6   297.2   ``scan_in[0]``
-``scan_*``         hold             157.1  157.1  0.0         171.1     0.0     32.9    ``scan_in[7]``
-``dout_*``         clock-to-output  398.4  398.6  -0.3        418.6     375.0   331.6   ``dout_lock``
-``txb_out_*``      clock-to-output  426.1  428.2  -2.2        449.6     470.0   205.6   ``txb_out_data[37]``
-``cfg_out_*``      clock-to-output  193.1  193.3  -0.4        203.0     1000.0  1283.7  ``cfg_out_valid``
-``cfg_in_ready``   clock-to-output  222.6  222.9  -0.3        234.0     1000.0  1252.6  ``cfg_in_ready``
-``scan_out``       clock-to-output  374.6  374.9  -0.3        393.6     470.6   261.0   ``scan_out[8]``
-=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-
-Corner TT, mean clock arrival 212.0 ps on ``clk_dsp`` and 61.6 ps on ``clk_cfg``.
+Corner SS, mean clock arrival 262.8 ps on ``clk_dsp`` and 92.4 ps on ``clk_cfg``.
 
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
 Ports              Check            Model  Block  Difference  With OCV  Budget  Margin  Worst port
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-``din_*``          setup            -83.5  -83.5  0.0         -72.0     425.0   381.3   ``din_data[28]``
-``din_*``          hold             129.9  129.9  0.0         141.3     0.0     29.6    ``din_data[73]``
-``txb_in_*``       setup            -57.4  -57.4  0.0         -43.3     470.0   307.6   ``txb_in_data[204]``
-``txb_in_*``       hold             150.5  150.5  0.0         161.4     0.0     9.4     ``txb_in_data[253]``
-``cfg_in_*``       setup            111.9  111.9  0.0         121.7     1000.0  1252.2  ``cfg_in_valid``
-``cfg_in_*``       hold             25.2   25.2   0.0         29.6      0.0     13.5    ``cfg_in_data[21]``
-``cfg_out_ready``  setup            123.2  123.2  0.0         133.6     1000.0  1240.3  ``cfg_out_ready``
-``cfg_out_ready``  hold             22.4   22.4   0.0         27.1      0.0     16.0    ``cfg_out_ready``
-``scan_*``         setup            54.2   54.2   0.0         61.3      470.6   336.1   ``scan_in[0]``
-``scan_*``         hold             139.2  139.2  0.0         151.0     0.0     19.9    ``scan_in[1]``
-``dout_*``         clock-to-output  319.1  319.3  -0.3        335.3     375.0   381.8   ``dout_lock``
-``txb_out_*``      clock-to-output  336.3  338.0  -2.1        354.9     470.0   267.2   ``txb_out_data[37]``
-``cfg_out_*``      clock-to-output  148.5  148.7  -0.3        156.2     1000.0  1319.9  ``cfg_out_valid``
-``cfg_in_ready``   clock-to-output  171.5  171.8  -0.3        180.4     1000.0  1295.7  ``cfg_in_ready``
-``scan_out``       clock-to-output  303.3  303.5  -0.2        318.7     470.6   302.8   ``scan_out[8]``
+``din_*``          setup            -28.7  -28.7         0.0     -11.8   425.0   295.4  ``din_data[93]``
+``din_*``          hold             111.2  111.2         0.0     126.1     0.0    70.6  ``din_data[70]``
+``txb_in_*``       setup            -17.0  -17.0         0.0       2.6   470.0   236.0  ``txb_in_data[22]``
+``txb_in_*``       hold             139.3  139.3         0.0     154.2     0.0    42.4  ``txb_in_data[211]``
+``cfg_in_*``       setup            147.5  147.5         0.0     161.1  1000.0  1191.6  ``cfg_in_valid``
+``cfg_in_*``       hold               7.4    7.4         0.0      14.8     0.0    49.5  ``cfg_in_valid``
+``cfg_out_ready``  setup            196.9  196.9         0.0     213.1  1000.0  1139.6  ``cfg_out_ready``
+``cfg_out_ready``  hold             -12.5  -12.5         0.0      -4.1     0.0    68.4  ``cfg_out_ready``
+``scan_*``         setup             57.5   57.5         0.0      67.0   470.6   265.2  ``scan_in[0]``
+``scan_*``         hold             101.3  101.3         0.0     118.3     0.0    78.3  ``scan_in[8]``
+``dout_*``         clock-to-output  364.1  364.3        -0.3     382.5   375.0   360.4  ``dout_lock``
+``txb_out_*``      clock-to-output  424.7  426.3        -2.6     447.7   470.0   200.2  ``txb_out_data[34]``
+``cfg_out_*``      clock-to-output  231.9  232.1        -0.7     243.7  1000.0  1253.6  ``cfg_out_valid``
+``cfg_in_ready``   clock-to-output  286.5  287.0        -0.5     301.4  1000.0  1195.9  ``cfg_in_ready``
+``scan_out``       clock-to-output  371.7  371.9        -0.4     390.5   470.6   256.7  ``scan_out[8]``
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
 
-Corner FF, mean clock arrival 178.9 ps on ``clk_dsp`` and 51.1 ps on ``clk_cfg``.
+Corner TT, mean clock arrival 204.7 ps on ``clk_dsp`` and 72.3 ps on ``clk_cfg``.
+
+=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
+Ports              Check            Model  Block  Difference  With OCV  Budget  Margin  Worst port
+=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
+``din_*``          setup            -40.7  -40.7         0.0     -27.4   425.0   343.6  ``din_data[93]``
+``din_*``          hold             104.2  104.2         0.0     116.1     0.0    47.9  ``din_data[70]``
+``txb_in_*``       setup            -35.6  -35.6         0.0     -20.9   470.0   292.1  ``txb_in_data[195]``
+``txb_in_*``       hold             116.6  116.6         0.0     128.6     0.0    35.4  ``txb_in_data[17]``
+``cfg_in_*``       setup            107.8  107.8         0.0     118.5  1000.0  1245.6  ``cfg_in_valid``
+``cfg_in_*``       hold              12.3   12.3         0.0      18.2     0.0    34.6  ``cfg_in_valid``
+``cfg_out_ready``  setup            154.4  154.4         0.0     167.3  1000.0  1196.8  ``cfg_out_ready``
+``cfg_out_ready``  hold              -5.8   -5.8         0.0       1.0     0.0    51.9  ``cfg_out_ready``
+``scan_*``         setup             46.9   46.9         0.0      54.9   470.6   317.3  ``scan_in[0]``
+``scan_*``         hold             101.0  101.0         0.0     114.6     0.0    49.4  ``scan_in[8]``
+``dout_*``         clock-to-output  291.9  292.1        -0.3     306.7   375.0   403.5  ``dout_lock``
+``txb_out_*``      clock-to-output  335.9  337.4        -2.5     354.2   470.0   261.0  ``txb_out_data[34]``
+``cfg_out_*``      clock-to-output  180.8  181.1        -0.6     190.1  1000.0  1295.8  ``cfg_out_valid``
+``cfg_in_ready``   clock-to-output  223.7  224.3        -0.6     235.5  1000.0  1250.3  ``cfg_in_ready``
+``scan_out``       clock-to-output  298.3  298.5        -0.4     313.5   470.6   301.1  ``scan_out[8]``
+=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
+
+Corner FF, mean clock arrival 172.0 ps on ``clk_dsp`` and 60.9 ps on ``clk_cfg``.
 
 Using the model
 ---------------
@@ -126,7 +126,7 @@ Using the model
 Three properties of the model matter at the top:
 
 - The arcs carry no OCV. The top's own derates must be applied to ``foe``, because OCV adds up
-  to 32 ps to clock to output at SS (``txb_out_*``, 584 ps against 616 ps).
+  to 31 ps to clock to output at SS (``txb_out_*``, 579 ps against 610 ps in run 14).
 - The clock pins carry the clock-tree insertion as ``min_clock_tree_path`` and
   ``max_clock_tree_path`` (240 ps and 360 ps on ``clk_dsp`` at SS in run 10's model). Under a propagated clock
   the check arcs apply as written. Under an ideal clock OpenSTA takes the internal registers to
