@@ -23,6 +23,7 @@ Run    Change                                 Stage      WNS (ps)  TNS (ns)   Ho
 12     release 1.0, clean checkout            sign-off   +21.3     0          +2.4   0         0      20,702    84,255
 13a    power split, IR trials on run 12       IR         n/a       n/a        n/a    n/a       n/a    n/a       n/a
 13     gated SRAMs, delay line in row S       sign-off   +24.6     0          -7.6   0         0      20,918    86,084
+14     release 1.1, two route margins         sign-off   +25.3     0          +8.7   0         0      21,059    88,019
 =====  =====================================  =========  ========  =========  =====  ========  =====  ========  ==========
 
 Areas include the 9,597 um2 of macros (run 01 gives Liberty's figure). The

@@ -5,58 +5,81 @@ a coherent point-to-multipoint leaf receiver. It takes the equalizer's four
 samples per cycle of each polarization, finds the pilot's coarse offset with
 a 2,048-point FFT, tracks the tone with a CIC, a CORDIC and a loop filter,
 and rotates every sample by the estimated phase. It is one flat block, `foe`,
-of 74,000 synthesized cells (84,255 placed instances) and 20 SRAM macros,
+of 74,800 synthesized cells (88,019 placed instances) and 20 SRAM macros,
 built for ASAP7 with M8, M9 and their vias removed, at 1.0625 GHz, by our own
 Yosys and OpenROAD flow.
 
-![Floorplan of foe, run 12](runs/12_floorplan.png)
+![Floorplan of foe, run 14](runs/14_floorplan.png)
 
-The picture shows the routed design of run 12 from its DEF, one colour for
+The picture shows the routed design of run 14 from its DEF, one colour for
 each unit: SRAM macros blue (capture and twiddle banks in rows N1 and N2 at
 the top, average banks in row S at the bottom, the two delay-line register
-files above row S), the sample band from the west pins to the east pins
-orange, acquisition green, the transmit bus from the north pins to the south
-pins red, and configuration purple. The grid and the wires are left out;
-`runs/12_final.png` shows them.
+files in row S with two average banks standing on them), the sample band
+from the west pins to the east pins orange, acquisition green, the transmit
+bus from the north pins to the south pins red, and configuration purple. The
+grid and the wires are left out; `runs/14_final.png` shows them.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `78394d8`, tagged `foe-1.0`. At that commit `make signoff` ran
-from a clean checkout with an empty `build/` (run 12, `THREADS=8`), then
-`make views`, `make view-check` and `signoff run signoff/foe.toml --release`.
-The block is **not signed off**. `make signoff` ended in SIGNOFF OPEN with 28
-checks passed and every own check passing, and `signoff run --release`, whose
-bars allow no open row, gave SIGNOFF FAIL with 28 passed and `ir` failed.
-The views were built and read back without a problem (`runs/12_release.rst`).
+Release 1.1 is commit `8f35920`. It recovers the power that the SRAMs' clock
+pins drew while idle, and closes the sign-off `ir` check in its own count.
+Each acquisition SRAM now has a clock gate of its own, opened only in the
+cycles in which the macro is read or written, and the delay line's register
+files, which run every cycle, stand against the fed south edge
+(`runs/13_power_diagnosis.rst`, `runs/13_gated_sram.rst`). Sign-off power
+fell from 88.7 to 53.7 mW and the `ir` check from 3.70% to 2.40% on VDD.
 
-One item is open, as listed in `signoff/pending`:
+Run 14 built the design from a clean checkout with an empty `build/` at
+`THREADS=8` and redid its route stage twice, for two hold faults that the run
+showed. `make signoff` then ran at the release commit on that database, which
+every stage found up to date, followed by `make views`, `make view-check` and
+`signoff run signoff/foe.toml --release` (`runs/14_release.rst`). No single
+`make signoff` has yet run from an empty `build/` at `8f35920`.
+
+`make signoff` ended in SIGNOFF OPEN with 27 checks passed and every own
+check passing, and `signoff run --release`, whose bars allow no open row,
+gave SIGNOFF FAIL with 27 passed and `mutants` and `electrical` failed. The
+block is **not signed off**. The views were built and read back without a
+problem.
+
+Two items are open, as listed in `signoff/pending`:
 
 | Item | Figure | Cause |
 |---|---|---|
-| sign-off `ir` check (`tool:` row) | 3.70% on VDD and 3.66% on VSS at 88.7 mW, limit 3% | The check takes each SRAM's power from its Liberty view (55.9 mW at the workload) and can only add to it, so it cannot count the specification's 1.5, 0.9 and 0.6 mW per SRAM (22.2 mW in all). `make ir-drop` takes the specification's SRAM powers and stands in for it: 2.56% on VDD and 2.45% on VSS. |
+| sign-off `electrical` check, slew at FF | 327.4 ps at 12 pins of one net, limit 320 ps | A placement buffer drives 68 loads. The route stage repairs slew on estimated wires with a 15% margin, which this net exceeded on the extracted ones. A swap of its drivers to SLVT without new routing left 324.5 ps. The fix needs a new route with a fanout bound or a larger margin. |
+| sign-off `mutants` check, all modules (`tool:` row) | 25 of 30 caught, limit 26 | One of the 30 is new: the test enable of capture bank 7's SRAM clock gate stuck at 1, which only clocks an idle macro and so changes no output. The check sets such a mutant aside when its own analysis of it finishes, and on this design that analysis stops at its time limit. `make gate-test-pin` proves the claim for both SRAM wrappers and stands in. The bench is fixed for this release. |
 
-Every other check of the sign-off command passed, and so did every own
-check of `make signoff`.
+Extra benches under `tests/` do not count at a release, and none is used.
+
+## Release 1.0
+
+Release 1.0 is commit `78394d8`, and it stays buildable from that commit. Its
+run 12 ran `make signoff` from a clean checkout, then `make views`,
+`make view-check` and `signoff run --release`. `make signoff` ended in
+SIGNOFF OPEN with 28 checks passed, and `signoff run --release` gave SIGNOFF
+FAIL on `ir`: the check counted 88.7 mW with each SRAM at its Liberty power
+and gave 3.70% on VDD and 3.66% on VSS, against 3%. `make ir-drop`, with the
+specification's SRAM powers, gave 2.56% and 2.45% and stood in for it
+(`runs/12_release.rst`).
 
 ## Targets and results
 
-Figures come from run 12, the release run on commit `78394d8`, whose
-layout is that of run 11. Every figure that involves the SRAMs rests on their
-typical-only views and is an estimate.
+Figures come from run 14, the release run of release 1.1. Every figure that
+involves the SRAMs rests on their typical-only views and is an estimate.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| clk_dsp setup at SS, 5% OCV, 28 ps uncertainty | 941 ps | met, +21.3 ps | signoff |
+| clk_dsp setup at SS, 5% OCV, 28 ps uncertainty | 941 ps | met, +25.3 ps | signoff |
 | clk_cfg setup at SS | 2,500 ps | met | signoff |
-| Hold at SS, TT and FF, 8 ps uncertainty, both modes | 0 ps | met, +2.4 ps at FF | signoff |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | 0 ps | met, +8.7 ps at FF | signoff |
 | Port budgets (west 425, east 375, transmit 470, configuration 1,000 ps) | as the SDC states | sdc, constrained and clocks pass | signoff |
-| Clock-pin slew at TT | 60 ps | 59.5 ps | signoff |
-| Registers at ports near the mean arrival | 47.1 ps | 27.4 ps | signoff |
-| Slew and capacitance, every corner and mode | Liberty limits | met (282.2 ps of 320 ps) | signoff |
-| SLVT share of instances | at most 25% | 0.0% (8 of 84,255) | `make metrics` |
-| Starting utilization | 52% | 52.0% (core 171.5 x 213.8 um), 56.9% after routing | `make metrics` |
-| Static IR drop per rail at SS, specification's SRAM powers | 3% | 2.56% VDD, 2.45% VSS | `make ir-drop` |
-| Static IR drop, sign-off count with Liberty SRAM power | 3% | **3.70%** VDD, **3.66%** VSS (a `tool:` row) | signoff |
+| Clock-pin slew at TT | 60 ps | 33.8 ps | signoff |
+| Registers at ports near the mean arrival | 47.1 ps | 29.6 ps | signoff |
+| Slew and capacitance, every corner and mode | Liberty limits | **327.4 ps at FF** on 12 pins of one net, limit 320 ps; met at SS and TT, capacitance met | signoff |
+| SLVT share of instances | at most 25% | 0.0% (21 of 88,019) | `make metrics` |
+| Starting utilization | 52% | 52.3% (core 171.5 x 213.8 um), 57.9% after routing | `make metrics` |
+| Static IR drop per rail at SS, sign-off count with Liberty SRAM power | 3% | 2.40% VDD, 2.31% VSS (15.1 mV) | signoff |
+| Static IR drop per rail at SS, specification's SRAM powers | 3% | 2.47% VDD, 2.33% VSS | `make ir-drop` |
 | M6 / M7 grid straps | 20% / 30% of tracks | 9.0% / 28.6% | `make metrics` |
 | Shapes on M8, M9, V7, V8 | none | none in GDS and DEF | `make layers` |
 | Routing, DRC, LVS | no violation | 0 router violations, 0 judged DRC markers, LVS clean | signoff |
@@ -65,58 +88,67 @@ typical-only views and is an estimate.
 | Data path, west to east | at most 72 cycles | 57 (`D0 = 50`) | signoff, bench |
 | Throughput | 100% | 100% | signoff, bench |
 | Coverage, lines and branches | 90% | 100%, 99.7% | signoff |
-| Mutants, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | signoff |
+| Mutants, all and control | 26 of 30, 14 of 20 | **25 of 30** (a `tool:` row), 20 of 20 | signoff |
 | Die area (goal) | 37,090 to 37,093 um2 | 37,091.8 um2 (172.584 x 214.920 um) | signoff |
-| Power at the workload, SS | no limit | 55.0 mW with the specification's SRAM powers, 88.7 mW in the sign-off count | `make ir-drop`, signoff |
-
-Hold at FF and the clock-pin slew pass with little margin. The slew is that
-of one leaf of the averager's registers, which the tree builder clustered
-across a macro of row S (`runs/11_fourth_pass.rst`).
+| Power at the workload, SS | no limit | 53.7 mW in the sign-off count (19.6 mW in the SRAMs), 56.3 mW with the specification's SRAM powers | signoff, `scripts/power_split.py` |
 
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), plan
-  (`doc/plan.rst`, sized from the measured 74,000 cells), integration notes
+- Specification (`doc/spec.rst`, with the acquisition clock gates),
+  interface (`doc/interface.rst`), plan (`doc/plan.rst`), integration notes
   (`doc/integration.rst`), view check (`doc/view_check.rst`) and the design
   review table (`doc/design_review.rst`).
 - Bit-accurate reference model (`model/`) and its test cases (`tests/cases/`).
-- The whole RTL at full size, `FFT_MULTS = 1`, frozen at `436d05f` and
-  unchanged since.
+- The RTL at full size, `FFT_MULTS = 1`, frozen as the next section states.
 - The self-checking testbench: all twelve runs pass on the RTL and, from
-  every start state, on both netlists. After a reset in mid-traffic it judges
-  `dout_data` in every cycle.
+  every start state, on both netlists.
 - The flow from synthesis to GDS (`make gds`), with scan, clock trees,
-  routing and the GDS streamed with every routed wire and via. The sign-off
-  command passes every check but `ir` (run 12).
-- Static IR drop at the specification's SRAM powers, 2.56% and 2.45%. The
-  extra drop of VDD in runs 08 to 10 came from the M7 stubs before the first
-  M6 tie at the north and south edges, and one tie per net at each edge
-  removed it (`runs/11_ir_diagnosis.rst`).
+  routing and the GDS streamed with every routed wire and via.
+- Static IR drop in both counts: the sign-off `ir` check passes with the
+  SRAMs' Liberty power, and `make ir-drop` with the specification's.
+- Clock-pin slew, down from 59.5 ps at release 1.0 to 33.8 ps.
 - The own checks in `make signoff`: scan shift through all ten chains, the
   four-state reset check, SLVT share, utilization, strap track shares,
-  removed layers, pilot latency, clock insertion and skew, and IR drop.
+  removed layers, pilot latency, clock insertion and skew, IR drop and the
+  SRAM gate test-pin proof.
 - Hand-off views (`make views`) and their read-back check (`make view-check`).
-- CI (`make ci`) passes in a fresh clone.
+- CI (`make ci`) passes in a fresh clone (run at `8f35920`'s successor, see below).
 
 Open:
-- The sign-off `ir` check, a `tool:` row in `signoff/pending`, as above.
+- The sign-off `electrical` check at FF: one 68-load net is 7.4 ps over the
+  320 ps slew limit, as above.
+- The sign-off `mutants` check on all modules, a `tool:` row in
+  `signoff/pending`, as above.
+Either keeps release 1.1 from SIGNOFF PASS.
 
 Weaknesses that pass today:
-- Mutants: 26 of 30 against a limit of 26. The four survivors are argued in
-  `tb/README.rst`.
+- Mutants: besides the new survivor, four survive as at release 1.0, argued
+  in `tb/README.rst`.
+- The gated SRAMs are clocked one gate delay after their registers, which
+  costs about 1,200 hold buffers at their inputs (`runs/13_gated_sram.rst`).
 - The reacq tolerance: bench seeds reach 85% of it, and the model's 80 runs
   do not cover the whole noise spread (`model/README.rst`).
-- The hold and clock-slew margins above.
 - The timing models carry no OCV and one clock-to-output arc per output, so a
   hold check at the chip against them is optimistic (`doc/integration.rst`).
+- The registers that update once in 16 cycles are not gated. They draw
+  1.05 mW at their clock pins, 2% of the workload power, which would move the
+  drop by tenths of a millivolt (`runs/13_power_diagnosis.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at commit `436d05f`. Later RTL changes need a reason
-from a report, a review or a failing test, and there has been none. The
-outline follows from the synthesized cell area of that RTL (9,486.4 um2) and
-the macros (9,597.3 um2) at 52% starting utilization and an aspect of 1.25:
+The RTL was frozen at commit `436d05f`. Release 1.1 changes it once, for the
+sign-off power report of release 1.0: each acquisition SRAM wrapper
+(`sram_256x64`, `sram_256x32`) now gates its macro's clock with the macro's
+own chip enable, test enable on `scan_en`, because the kit's views charge
+1.345 pJ on every clock edge and the 18 macros drew 44.1 of the 88.7 mW while
+idle for 82% to 99% of the cycles. Nothing else in the RTL changed, and the
+bench is the same.
+
+The outline stays that of the freeze, derived from the cell area
+synthesized then (9,486.4 um2) and the macros (9,597.3 um2) at 52% starting
+utilization and an aspect of 1.25. The gated RTL synthesizes to 9,598.5 um2,
+so the starting utilization is now 52.3%.
 
 | | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
@@ -124,7 +156,7 @@ the macros (9,597.3 um2) at 52% starting utilization and an aspect of 1.25:
 | Die | 172.584 | 214.920 | 37,091.8 |
 
 The core is snapped to the site and M5 pitches in width and to the row and
-M4 pitches in height, which gives an aspect of 1.247 and 52.0%.
+M4 pitches in height, which gives an aspect of 1.247.
 
 ## Building and testing
 
@@ -142,7 +174,8 @@ database and `make check_floorplan`, and ends with a pass and fail count.
 | `make views` | hand-off views in `build/foe/views/`: GDS, LEF abstract, Liberty and SPEF for SS, TT and FF, netlists, and the SDC of the `func` and `shift` modes |
 | `make view-check` | reads the views back: each SDC alone on the netlist, each timing model against the block within 5 ps and against the port budgets |
 | `make signoff` | the flow to GDS, `signoff run` and the own checks; fails where one fails |
-| `make own-checks` | scan shift, four-state reset, metrics, layers, pilot latency, IR drop at the specification's SRAM powers |
+| `make own-checks` | scan shift, four-state reset, metrics, layers, pilot latency, IR drop at the specification's SRAM powers, SRAM gate test-pin proof |
+| `make gate-test-pin` | proves that an SRAM gate's test pin held high changes no output of its wrapper (`tests/gate_test_pin/`) |
 | `make check_floorplan picture final_picture floorplan_picture` | floorplan and scan targets, layout pictures |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
@@ -152,14 +185,19 @@ defaults to 8, and a run repeats exactly only at the same thread count.
 `scripts/power_sources.py`. `scripts/ir_drop.tcl` takes trial grids
 (`IR_GRID`) and ideal layer groups (`IR_IDEAL`), and
 `scripts/power_profile.py` gives the workload power by kind, unit and
-height (`runs/11_ir_diagnosis.rst`).
+height (`runs/11_ir_diagnosis.rst`). `scripts/power_split.py` splits the
+sign-off power by kind and SRAM group, gives each SRAM's clocked and
+accessed cycles and the supply current through each edge, and
+`IR_SRAM_POWER=table` and `IR_PLACE` let `scripts/ir_drop.tcl` take the
+sign-off count and trial macro moves (`runs/13_power_diagnosis.rst`).
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout
-with its Python module, Python 3 with NumPy, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`.
+with its Python module, Python 3 with NumPy, SymbiYosys with z3 for
+`make gate-test-pin`, and the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`.
 
 ## Layout of the repository
 
@@ -169,7 +207,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `models/` | the project's simulation models of the three SRAM macros and the clock gate |
 | `tb/` | top-level testbench |
 | `model/` | reference model and case generator |
-| `tests/` | generated cases and unit benches |
+| `tests/` | generated cases, the SRAM gate test-pin proof |
 | `constraints/` | SDC by mode, `func` and `shift` |
 | `flow/` | technology derivation and one script per stage |
 | `scripts/` | own checks and CI |
