@@ -113,7 +113,8 @@ Closed:
   removed layers, pilot latency, clock insertion and skew, IR drop and the
   SRAM gate test-pin proof.
 - Hand-off views (`make views`) and their read-back check (`make view-check`).
-- CI (`make ci`) passes in a fresh clone (run at `8f35920`'s successor, see below).
+- CI (`make ci`) passes in a fresh clone with an empty `HOME`, at `9e029ba`
+  (4 passed, 0 failed, about 22 minutes).
 
 Open:
 - The sign-off `electrical` check at FF: one 68-load net is 7.4 ps over the
