@@ -231,6 +231,11 @@ puts "scan: [dict size $first_stages] synchronizer first stages, none at a chain
 # while the nets are repaired.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+# Nets are held to 40 loads. Run 14 left 177 placement buffers with 41 to 110 loads, and one
+# of them (a BUFx10 with 68 AOI21 loads and 83 fF) reached 327 ps of slew at FF on the extracted
+# wires, against 320 ps, though each repair had met the limit on its own wire estimate. A bound
+# on the loads keeps such a net short before the tree, instead of leaving it to the estimates.
+set_max_fanout 40 [current_design]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
