@@ -235,8 +235,12 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 # of them (a BUFx10 with 68 AOI21 loads and 83 fF) reached 327 ps of slew at FF on the extracted
 # wires, against 320 ps, though each repair had met the limit on its own wire estimate. A bound
 # on the loads keeps such a net short before the tree, instead of leaving it to the estimates.
+# The nets that the fanout repair makes are not checked for slew in the same pass: with one pass,
+# 141 scan-enable and mixer pins on four such nets came out at 330 to 400 ps on placement wires, one
+# buffer driving 40 loads and an ICG test pin 60 um away. A second pass repairs them.
 set_max_fanout 40 [current_design]
 unset_case_analysis [get_ports scan_en]
+repair_design
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
