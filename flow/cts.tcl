@@ -154,6 +154,17 @@ report_corners "cts before repair"
 # repair busy for hours at no gain.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 1000 -max_utilization 75
 
+# Electrical repair
+# The tree step moves the acquisition unit's clock gate, up to 60 um from the scan-enable buffer
+# that the placement stage gave its test pin, and that net then reached 400 ps of slew. The nets
+# are repaired again, scan_en freed and held to 40 loads, in two passes as in the placement
+# stage.
+set_max_fanout 40 [current_design]
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # Hold repair
 # scan_en is freed, so that the shift paths from each flop to the next scan input are repaired
 # too, at both corners. scan_en itself is constant in both modes, so the hold checks from the

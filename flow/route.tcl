@@ -149,10 +149,13 @@ global_route -start_incremental
 # Slew takes a margin of 15%, because a transmit output's input pin came out 9 ps over the limit
 # on extracted wires after a repair on these estimates.
 # The placement stage's bound of 40 loads a net holds here too, as the SDC was read again, and
-# a second pass repairs the slew of the nets that the fanout repair makes, as there.
+# a second pass repairs the slew of the nets that the fanout repair makes, as there. scan_en is
+# freed for this repair, as in the earlier stages, so that its nets are repaired as well.
 set_max_fanout 40 [current_design]
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 10
 repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 -max_utilization 75
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
