@@ -151,8 +151,11 @@ report_corners "cts before repair"
 
 # Setup repair
 # The iterations are bounded, because a path that sizing alone cannot close otherwise keeps the
-# repair busy for hours at no gain.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 1000 -max_utilization 75
+# repair busy for hours at no gain. Buffers are not removed: the repair took out 14 of the
+# placement stage's fanout buffers on critical paths, and the bound of 40 loads then put them
+# back as the smallest buffer, 96 ps worse. Kept, they are sized up instead.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 1000 -max_utilization 75 \
+    -skip_buffer_removal
 
 # Electrical repair
 # The tree step moves the acquisition unit's clock gate, up to 60 um from the scan-enable buffer

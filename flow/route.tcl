@@ -156,7 +156,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 10
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 -max_utilization 75
+# Buffers are not removed, so that the bound of 40 loads holds, as in the tree stage.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 -max_utilization 75 \
+    -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
