@@ -7,7 +7,8 @@ to 1.12 are the findings of that review, and rows 2.1 to 2.4 the four cases
 found by a second review. Rows 3.1 and 3.2 were found by the reference model
 while the specification was written, and were reviewed the same way. Rows 4.1
 to 4.5 were found while the layout was closed, by the sign-off runs, the IR
-analysis and the mutant check. Every fix
+analysis and the mutant check, and rows 5.1 to 5.12 during release 1.1, by
+the power split, the sign-off runs and the flow's stage reports. Every fix
 is now part of the plan, the specification and the interface document. Bench
 runs are named by their plusargs. All twelve bench runs pass on the RTL at
 the commit that the README names (``signoff run --only bench``).
@@ -333,8 +334,34 @@ the commit that the README names (``signoff run --only bench``).
        them see 327.4 ps of slew at FF against 320 ps. The route stage's
        slew repair works on estimated wires with a 15% margin.
      - moderate
-     - Open in ``signoff/pending``. A swap of its two drivers to SLVT, with
-       no new routing, left 324.5 ps. A fanout bound or a larger margin at
-       the route stage's repair needs a new route.
-     - sign-off ``electrical`` (run 14)
+     - Nets are held to 40 loads in the placement, tree and route repairs.
+       A swap of the two drivers to SLVT with no new routing had left
+       324.5 ps and was not kept.
+     - sign-off ``electrical`` (run 14: 327.4 ps; run 15: worst 227.1 ps at
+       FF, every corner and mode met)
+   * - 5.10
+     - The fanout repair does not check the slew of the nets that it makes
+       in the same pass: 141 pins on four such nets came out at 330 to
+       400 ps on placement wires.
+     - moderate
+     - ``repair_design`` runs twice in each stage that sets the bound.
+     - placement stage report, run 15 (0 slew violations)
+   * - 5.11
+     - The tree step moves the acquisition unit's clock gate 60 um from the
+       scan-enable buffer that placement gave its test pin, and that net
+       reached 400 ps of slew. The tree stage had no electrical repair.
+     - moderate
+     - The tree stage repairs the nets again with ``scan_en`` freed, and
+       the route stage frees it for its repair too.
+     - tree stage report, run 15 (0 slew violations); sign-off
+       ``electrical`` in the ``shift`` mode
+   * - 5.12
+     - The setup repair after the tree removed 14 fanout buffers on
+       critical paths, and the bound then put them back as the smallest
+       buffer, 96 ps worse at SS.
+     - serious
+     - Setup repair keeps buffers in the tree and route stages and sizes
+       them instead.
+     - tree stage report, run 15 (+10.6 ps at SS); sign-off ``slack``
+       (+18.7 ps)
 

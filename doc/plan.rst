@@ -469,9 +469,9 @@ The parts are rounded. The sign-off command's own ``ir`` check takes each
 SRAM's Liberty power instead, which charges 1.345 pJ on every clock edge.
 Up to release 1.0 that gave 55.9 mW for the SRAMs and 3.7% at the delay
 line's register files. With a clock gate at each acquisition SRAM and the
-register files in row S, run 14 counts 19.6 mW for the SRAMs and 53.7 mW in
+register files in row S, run 15 counts 19.6 mW for the SRAMs and 53.8 mW in
 all, and the check gives 2.40% on VDD and 2.31% on VSS
-(``runs/13_power_diagnosis.rst``, ``runs/14_release.rst``). ``make ir-drop``
+(``runs/13_power_diagnosis.rst``, ``runs/15_release.rst``). ``make ir-drop``
 keeps the specification's SRAM powers as a second count.
 
 Most of the logic sits between y = 40 and 130 um. The SRAMs draw their
@@ -547,6 +547,20 @@ Threshold voltages
 LVT is the main flavour, for flops and clock buffers too. SLVT goes only where
 a path needs it and stays at or below 25% of instances. RVT serves relaxed
 logic.
+
+Electrical limits
+~~~~~~~~~~~~~~~~~
+
+The kit's Liberty limits slew at 320 ps and neither it nor the SDC limits
+fanout. Each repair is made on estimated wires, and a long net with many loads
+can meet the slew limit on the estimate and miss it on the extracted wires
+(run 14: 327 ps at FF on a 68-load net). Every net is therefore held to 40
+loads in the placement, tree and route repairs, each repair runs twice so
+that the nets made by the fanout repair are checked for slew too, and
+``scan_en`` is freed for them: each mode holds it constant, but it
+switches between capture and shift. Setup repair keeps buffers and sizes
+them, so that the bound holds on critical paths. The route stage repairs
+slew with a 15% margin on the global-route wires (``runs/15_release.rst``).
 
 Timing budgets
 --------------
