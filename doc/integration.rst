@@ -6,7 +6,7 @@ M8, M9 and their vias removed. It sits between the equalizer on its west side
 and the output stages on its east side, and the transmit symbol bus from the
 framer to the transmit filters passes through it from north to south. These
 notes give what the chip team needs to place, connect, time and bring it up.
-Figures come from run 14, the release run of release 1.1 (``runs/``), unless a row names
+Figures come from run 15, the release run of release 1.1 (``runs/``), unless a row names
 another source. Every figure that involves the SRAMs rests on their
 typical-only views and is an estimate.
 
@@ -89,13 +89,13 @@ of them within 1.6 um of each edge.
 At the workload the block draws about 85 mA from each rail at SS with the
 SRAMs' Liberty power (the sign-off count), about 32 mA through the north edge
 and 53 mA through the south edge, where the delay line's register files
-stand. With the specification's SRAM powers it is 89 mA, 41 mA north and
+stand. With the specification's SRAM powers it is 90 mA, 41 mA north and
 48 mA south. The split is an estimate that shares each cell's current between
 the edges in proportion to its distance from them (``scripts/power_split.py``).
 
 The block's static IR drop is held within 3% of each rail (18.9 mV at
 0.63 V, SS), measured from those edge points with ideal supplies there: 2.40% on VDD and
-2.31% on VSS in the sign-off count, and 2.47% and 2.33% with the specification's
+2.31% on VSS in the sign-off count, and 2.46% and 2.33% with the specification's
 SRAM powers (``make ir-drop``). In a hierarchy the limit is
 shared between the levels, since their drops add, so the drop of the chip
 grid up to the edges must fit in the chip's own share.
@@ -116,14 +116,14 @@ clock port, is:
 ===============  ==========  ==========  ==========
 Clock            SS          TT          FF
 ===============  ==========  ==========  ==========
-``clk_dsp``      298.5 ps    224.3 ps    184.0 ps
-``clk_cfg``      113.2 ps    83.8 ps     67.9 ps
+``clk_dsp``      300.6 ps    226.2 ps    185.8 ps
+``clk_cfg``      113.3 ps    83.8 ps     68.0 ps
 ===============  ==========  ==========  ==========
 
-At SS the ``clk_dsp`` registers and SRAMs are reached between 259 and
-401 ps after the port (``make metrics``). The 18 acquisition SRAMs sit behind clock
+At SS the ``clk_dsp`` registers and SRAMs are reached between 261 and
+406 ps after the port (``make metrics``). The 18 acquisition SRAMs sit behind clock
 gates of their own and are clocked one gate delay after their registers. The
-clock-pin slew is at most 33.8 ps at TT, against a limit of 60 ps.
+clock-pin slew is at most 42.2 ps at TT, against a limit of 60 ps.
 
 The two clocks are asynchronous and need no phase relation. The block crosses
 between them only through its own handshake and synchronizers, and its
@@ -162,30 +162,30 @@ table gives the worst port of each group at SS. *Model* and *Block* are
 without OCV, *With OCV* has the sign-off derates, and *Margin* is what is
 left against the budget, counted from the mean clock arrival.
 
-Values in ps, at SS (run 14, ``make view-check``):
+Values in ps, at SS (run 15, ``make view-check``):
 
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
 Ports              Check            Model  Block  Difference  With OCV  Budget  Margin  Worst port
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-``din_*``          setup             -5.0   -5.0         0.0      18.4   425.0   207.0  ``din_data[93]``
-``din_*``          hold             123.7  123.7         0.0     144.3     0.0   110.5  ``din_valid``
-``txb_in_*``       setup             21.9   21.9         0.0      48.7   470.0   131.8  ``txb_in_data[22]``
-``txb_in_*``       hold             192.2  192.2         0.0     210.7     0.0    44.1  ``txb_in_data[211]``
-``cfg_in_*``       setup            222.5  222.5         0.0     241.4  1000.0  1091.2  ``cfg_in_valid``
-``cfg_in_*``       hold              -2.0   -2.0         0.0       8.0     0.0    76.4  ``cfg_in_valid``
-``cfg_out_ready``  setup            281.9  281.9         0.0     303.9  1000.0  1028.7  ``cfg_out_ready``
-``cfg_out_ready``  hold             -29.4  -29.4         0.0     -18.1     0.0   102.5  ``cfg_out_ready``
-``scan_*``         setup             72.2   72.2         0.0      84.2   470.6   165.8  ``scan_in[0]``
-``scan_*``         hold             107.8  107.8         0.0     130.8     0.0   103.9  ``scan_in[9]``
-``dout_*``         clock-to-output  496.0  496.2        -0.3     521.0   375.0   280.0  ``dout_lock``
-``txb_out_*``      clock-to-output  579.3  581.3        -2.9     610.4   470.0    95.6  ``txb_out_data[34]``
-``cfg_out_*``      clock-to-output  321.9  322.1        -0.7     338.2  1000.0  1179.2  ``cfg_out_valid``
-``cfg_in_ready``   clock-to-output  394.8  395.4        -0.6     415.2  1000.0  1102.2  ``cfg_in_ready``
-``scan_out``       clock-to-output  502.9  503.1        -0.4     528.3   470.6   177.1  ``scan_out[8]``
+``din_*``          setup            -27.6  -27.6         0.0      -4.8   425.0   228.2  ``din_data[108]``
+``din_*``          hold             128.0  128.0         0.0     148.7     0.0   108.1  ``din_valid``
+``txb_in_*``       setup             34.5   34.5         0.0      62.7   470.0   115.7  ``txb_in_data[9]``
+``txb_in_*``       hold             175.7  175.7         0.0     195.2     0.0    61.5  ``txb_in_data[230]``
+``cfg_in_*``       setup            277.9  277.9         0.0     299.3  1000.0  1032.9  ``cfg_in_valid``
+``cfg_in_*``       hold             -12.9  -12.9         0.0      -2.5     0.0    87.3  ``cfg_in_valid``
+``cfg_out_ready``  setup            279.3  279.3         0.0     301.3  1000.0  1030.9  ``cfg_out_ready``
+``cfg_out_ready``  hold             -28.7  -28.7         0.0     -17.6     0.0   102.4  ``cfg_out_ready``
+``scan_*``         setup             67.3   67.3         0.0      79.2   470.6   186.8  ``scan_in[5]``
+``scan_*``         hold             122.2  122.2         0.0     143.6     0.0   100.5  ``scan_in[9]``
+``dout_*``         clock-to-output  498.4  498.6        -0.3     523.6   375.0   279.4  ``dout_lock``
+``txb_out_*``      clock-to-output  601.6  602.8        -3.1     633.0   470.0    75.0  ``txb_out_data[34]``
+``cfg_out_*``      clock-to-output  318.1  318.3        -0.6     334.2  1000.0  1183.6  ``cfg_out_valid``
+``cfg_in_ready``   clock-to-output  392.8  393.1        -0.3     412.8  1000.0  1105.0  ``cfg_in_ready``
+``scan_out``       clock-to-output  496.5  496.8        -0.4     521.6   470.6   185.8  ``scan_out[7]``
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
 
 The setup and hold arcs agree exactly, and clock to output agrees within
-2.9 ps at SS, 2.6 ps at TT and 2.5 ps at FF. The models carry no OCV, so the
+3.1 ps at SS, 2.8 ps at TT and 3.1 ps at FF. The models carry no OCV, so the
 chip applies its own derates to them. Each output has one clock-to-output
 arc, the latest, so a hold check at the chip against the model is
 optimistic. On the views of run 10 the earliest output of a group came up to
@@ -243,9 +243,9 @@ Power
 -----
 
 At the workload (every unit busy, an acquisition running) the block takes
-53.7 mW at SS in the sign-off count, with each SRAM at its Liberty power
+53.8 mW at SS in the sign-off count, with each SRAM at its Liberty power
 (19.6 mW for the 20 SRAMs, 11.9 mW of it in the two delay-line register
-files), and 56.3 mW with the specification's SRAM powers (22.2 mW). Both are
+files), and 56.4 mW with the specification's SRAM powers (22.2 mW). Both are
 estimates, because the SRAM views are typical only. Each acquisition SRAM is
 clocked only in the cycles in which it is read or written, so its power
 follows the acquisition schedule. Release 1.0 took 88.7 mW in the sign-off

@@ -6,7 +6,7 @@ a SPEF for each of SS, TT and FF, the LEF abstract, the netlists, and one SDC fo
 ``make view-check`` reads them back as the chip team will, each in a fresh OpenROAD session, and
 holds them against the block itself. It fails when a view does not read, when the model and the
 block differ by more than 5 ps at a port, or when a port budget is exceeded. The figures below
-come from run 14, the release run of release 1.1 (``runs/14_release.rst``).
+come from run 15, the release run of release 1.1 (``runs/15_release.rst``).
 
 Constraints
 -----------
@@ -52,73 +52,73 @@ because ``scan_en`` is held at 0 in the functional mode and has no arc.
 
 The setup and hold arcs are single values and agree exactly. The clock-to-output arcs are load
 tables built from the last driver, which leave out the wire from the driver to the pin. They
-differ from the block by 2.9 ps at most (run 14), so the 5 ps limit still catches a changed arc.
+differ from the block by 3.1 ps at most (run 15), so the 5 ps limit still catches a changed arc.
 
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
 Ports              Check            Model  Block  Difference  With OCV  Budget  Margin  Worst port
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-``din_*``          setup             -5.0   -5.0         0.0      18.4   425.0   207.0  ``din_data[93]``
-``din_*``          hold             123.7  123.7         0.0     144.3     0.0   110.5  ``din_valid``
-``txb_in_*``       setup             21.9   21.9         0.0      48.7   470.0   131.8  ``txb_in_data[22]``
-``txb_in_*``       hold             192.2  192.2         0.0     210.7     0.0    44.1  ``txb_in_data[211]``
-``cfg_in_*``       setup            222.5  222.5         0.0     241.4  1000.0  1091.2  ``cfg_in_valid``
-``cfg_in_*``       hold              -2.0   -2.0         0.0       8.0     0.0    76.4  ``cfg_in_valid``
-``cfg_out_ready``  setup            281.9  281.9         0.0     303.9  1000.0  1028.7  ``cfg_out_ready``
-``cfg_out_ready``  hold             -29.4  -29.4         0.0     -18.1     0.0   102.5  ``cfg_out_ready``
-``scan_*``         setup             72.2   72.2         0.0      84.2   470.6   165.8  ``scan_in[0]``
-``scan_*``         hold             107.8  107.8         0.0     130.8     0.0   103.9  ``scan_in[9]``
-``dout_*``         clock-to-output  496.0  496.2        -0.3     521.0   375.0   280.0  ``dout_lock``
-``txb_out_*``      clock-to-output  579.3  581.3        -2.9     610.4   470.0    95.6  ``txb_out_data[34]``
-``cfg_out_*``      clock-to-output  321.9  322.1        -0.7     338.2  1000.0  1179.2  ``cfg_out_valid``
-``cfg_in_ready``   clock-to-output  394.8  395.4        -0.6     415.2  1000.0  1102.2  ``cfg_in_ready``
-``scan_out``       clock-to-output  502.9  503.1        -0.4     528.3   470.6   177.1  ``scan_out[8]``
+``din_*``          setup            -27.6  -27.6         0.0      -4.8   425.0   228.2  ``din_data[108]``
+``din_*``          hold             128.0  128.0         0.0     148.7     0.0   108.1  ``din_valid``
+``txb_in_*``       setup             34.5   34.5         0.0      62.7   470.0   115.7  ``txb_in_data[9]``
+``txb_in_*``       hold             175.7  175.7         0.0     195.2     0.0    61.5  ``txb_in_data[230]``
+``cfg_in_*``       setup            277.9  277.9         0.0     299.3  1000.0  1032.9  ``cfg_in_valid``
+``cfg_in_*``       hold             -12.9  -12.9         0.0      -2.5     0.0    87.3  ``cfg_in_valid``
+``cfg_out_ready``  setup            279.3  279.3         0.0     301.3  1000.0  1030.9  ``cfg_out_ready``
+``cfg_out_ready``  hold             -28.7  -28.7         0.0     -17.6     0.0   102.4  ``cfg_out_ready``
+``scan_*``         setup             67.3   67.3         0.0      79.2   470.6   186.8  ``scan_in[5]``
+``scan_*``         hold             122.2  122.2         0.0     143.6     0.0   100.5  ``scan_in[9]``
+``dout_*``         clock-to-output  498.4  498.6        -0.3     523.6   375.0   279.4  ``dout_lock``
+``txb_out_*``      clock-to-output  601.6  602.8        -3.1     633.0   470.0    75.0  ``txb_out_data[34]``
+``cfg_out_*``      clock-to-output  318.1  318.3        -0.6     334.2  1000.0  1183.6  ``cfg_out_valid``
+``cfg_in_ready``   clock-to-output  392.8  393.1        -0.3     412.8  1000.0  1105.0  ``cfg_in_ready``
+``scan_out``       clock-to-output  496.5  496.8        -0.4     521.6   470.6   185.8  ``scan_out[7]``
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
 
-Corner SS, mean clock arrival 262.8 ps on ``clk_dsp`` and 92.4 ps on ``clk_cfg``.
-
-=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-Ports              Check            Model  Block  Difference  With OCV  Budget  Margin  Worst port
-=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-``din_*``          setup            -28.7  -28.7         0.0     -11.8   425.0   295.4  ``din_data[93]``
-``din_*``          hold             111.2  111.2         0.0     126.1     0.0    70.6  ``din_data[70]``
-``txb_in_*``       setup            -17.0  -17.0         0.0       2.6   470.0   236.0  ``txb_in_data[22]``
-``txb_in_*``       hold             139.3  139.3         0.0     154.2     0.0    42.4  ``txb_in_data[211]``
-``cfg_in_*``       setup            147.5  147.5         0.0     161.1  1000.0  1191.6  ``cfg_in_valid``
-``cfg_in_*``       hold               7.4    7.4         0.0      14.8     0.0    49.5  ``cfg_in_valid``
-``cfg_out_ready``  setup            196.9  196.9         0.0     213.1  1000.0  1139.6  ``cfg_out_ready``
-``cfg_out_ready``  hold             -12.5  -12.5         0.0      -4.1     0.0    68.4  ``cfg_out_ready``
-``scan_*``         setup             57.5   57.5         0.0      67.0   470.6   265.2  ``scan_in[0]``
-``scan_*``         hold             101.3  101.3         0.0     118.3     0.0    78.3  ``scan_in[8]``
-``dout_*``         clock-to-output  364.1  364.3        -0.3     382.5   375.0   360.4  ``dout_lock``
-``txb_out_*``      clock-to-output  424.7  426.3        -2.6     447.7   470.0   200.2  ``txb_out_data[34]``
-``cfg_out_*``      clock-to-output  231.9  232.1        -0.7     243.7  1000.0  1253.6  ``cfg_out_valid``
-``cfg_in_ready``   clock-to-output  286.5  287.0        -0.5     301.4  1000.0  1195.9  ``cfg_in_ready``
-``scan_out``       clock-to-output  371.7  371.9        -0.4     390.5   470.6   256.7  ``scan_out[8]``
-=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-
-Corner TT, mean clock arrival 204.7 ps on ``clk_dsp`` and 72.3 ps on ``clk_cfg``.
+Corner SS, mean clock arrival 264.8 ps on ``clk_dsp`` and 92.8 ps on ``clk_cfg``.
 
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
 Ports              Check            Model  Block  Difference  With OCV  Budget  Margin  Worst port
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-``din_*``          setup            -40.7  -40.7         0.0     -27.4   425.0   343.6  ``din_data[93]``
-``din_*``          hold             104.2  104.2         0.0     116.1     0.0    47.9  ``din_data[70]``
-``txb_in_*``       setup            -35.6  -35.6         0.0     -20.9   470.0   292.1  ``txb_in_data[195]``
-``txb_in_*``       hold             116.6  116.6         0.0     128.6     0.0    35.4  ``txb_in_data[17]``
-``cfg_in_*``       setup            107.8  107.8         0.0     118.5  1000.0  1245.6  ``cfg_in_valid``
-``cfg_in_*``       hold              12.3   12.3         0.0      18.2     0.0    34.6  ``cfg_in_valid``
-``cfg_out_ready``  setup            154.4  154.4         0.0     167.3  1000.0  1196.8  ``cfg_out_ready``
-``cfg_out_ready``  hold              -5.8   -5.8         0.0       1.0     0.0    51.9  ``cfg_out_ready``
-``scan_*``         setup             46.9   46.9         0.0      54.9   470.6   317.3  ``scan_in[0]``
-``scan_*``         hold             101.0  101.0         0.0     114.6     0.0    49.4  ``scan_in[8]``
-``dout_*``         clock-to-output  291.9  292.1        -0.3     306.7   375.0   403.5  ``dout_lock``
-``txb_out_*``      clock-to-output  335.9  337.4        -2.5     354.2   470.0   261.0  ``txb_out_data[34]``
-``cfg_out_*``      clock-to-output  180.8  181.1        -0.6     190.1  1000.0  1295.8  ``cfg_out_valid``
-``cfg_in_ready``   clock-to-output  223.7  224.3        -0.6     235.5  1000.0  1250.3  ``cfg_in_ready``
-``scan_out``       clock-to-output  298.3  298.5        -0.4     313.5   470.6   301.1  ``scan_out[8]``
+``din_*``          setup            -45.9  -45.9         0.0     -29.6   425.0   311.2  ``din_data[108]``
+``din_*``          hold             114.3  114.3         0.0     129.4     0.0    69.1  ``din_valid``
+``txb_in_*``       setup             -8.9   -8.9         0.0      11.7   470.0   224.9  ``txb_in_data[9]``
+``txb_in_*``       hold             132.1  132.1         0.0     146.6     0.0    51.9  ``txb_in_data[28]``
+``cfg_in_*``       setup            184.5  184.5         0.0     199.8  1000.0  1152.6  ``cfg_in_valid``
+``cfg_in_*``       hold              -0.2   -0.2         0.0       7.5     0.0    57.0  ``cfg_in_valid``
+``cfg_out_ready``  setup            196.5  196.5         0.0     212.7  1000.0  1139.7  ``cfg_out_ready``
+``cfg_out_ready``  hold             -12.8  -12.8         0.0      -4.5     0.0    69.1  ``cfg_out_ready``
+``scan_*``         setup             52.2   52.2         0.0      61.6   470.6   272.8  ``scan_in[5]``
+``scan_*``         hold             115.0  115.0         0.0     131.4     0.0    67.2  ``scan_in[6]``
+``dout_*``         clock-to-output  365.4  365.7        -0.3     383.9   375.0   360.8  ``dout_lock``
+``txb_out_*``      clock-to-output  439.6  440.7        -2.8     462.8   470.0   187.0  ``txb_out_data[34]``
+``cfg_out_*``      clock-to-output  229.0  229.2        -0.6     240.7  1000.0  1256.9  ``cfg_out_valid``
+``cfg_in_ready``   clock-to-output  286.0  286.3        -0.3     300.6  1000.0  1197.0  ``cfg_in_ready``
+``scan_out``       clock-to-output  366.8  367.0        -0.4     385.4   470.6   263.8  ``scan_out[7]``
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
 
-Corner FF, mean clock arrival 172.0 ps on ``clk_dsp`` and 60.9 ps on ``clk_cfg``.
+Corner TT, mean clock arrival 206.5 ps on ``clk_dsp`` and 72.6 ps on ``clk_cfg``.
+
+=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
+Ports              Check            Model  Block  Difference  With OCV  Budget  Margin  Worst port
+=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
+``din_*``          setup            -53.7  -53.7         0.0     -40.8   425.0   355.2  ``din_data[108]``
+``din_*``          hold             105.7  105.7         0.0     117.7     0.0    48.0  ``din_data[91]``
+``txb_in_*``       setup            -34.0  -34.0         0.0     -17.6   470.0   287.1  ``txb_in_data[9]``
+``txb_in_*``       hold             118.2  118.2         0.0     130.2     0.0    35.6  ``txb_in_data[28]``
+``cfg_in_*``       setup            134.0  134.0         0.0     145.9  1000.0  1218.1  ``cfg_in_valid``
+``cfg_in_*``       hold              10.0   10.0         0.0      16.3     0.0    36.8  ``cfg_in_data[10]``
+``cfg_out_ready``  setup            154.7  154.7         0.0     167.7  1000.0  1196.2  ``cfg_out_ready``
+``cfg_out_ready``  hold              -6.8   -6.8         0.0       0.0     0.0    53.1  ``cfg_out_ready``
+``scan_*``         setup             41.9   41.9         0.0      49.7   470.6   320.0  ``scan_in[3]``
+``scan_*``         hold             110.0  110.0         0.0     123.1     0.0    42.7  ``scan_in[6]``
+``dout_*``         clock-to-output  291.6  291.8        -0.3     306.4   375.0   405.6  ``dout_lock``
+``txb_out_*``      clock-to-output  345.3  346.6        -3.1     363.9   470.0   253.1  ``txb_out_data[34]``
+``cfg_out_*``      clock-to-output  178.8  179.0        -0.6     188.0  1000.0  1298.1  ``cfg_out_valid``
+``cfg_in_ready``   clock-to-output  224.1  224.4        -0.3     235.7  1000.0  1250.4  ``cfg_in_ready``
+``scan_out``       clock-to-output  294.7  294.9        -0.3     309.7   470.6   306.7  ``scan_out[7]``
+=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
+
+Corner FF, mean clock arrival 173.8 ps on ``clk_dsp`` and 61.1 ps on ``clk_cfg``.
 
 Using the model
 ---------------
@@ -126,7 +126,7 @@ Using the model
 Three properties of the model matter at the top:
 
 - The arcs carry no OCV. The top's own derates must be applied to ``foe``, because OCV adds up
-  to 31 ps to clock to output at SS (``txb_out_*``, 579 ps against 610 ps in run 14).
+  to 31 ps to clock to output at SS (``txb_out_*``, 602 ps against 633 ps in run 15).
 - The clock pins carry the clock-tree insertion as ``min_clock_tree_path`` and
   ``max_clock_tree_path`` (240 ps and 360 ps on ``clk_dsp`` at SS in run 10's model). Under a propagated clock
   the check arcs apply as written. Under an ideal clock OpenSTA takes the internal registers to

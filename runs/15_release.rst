@@ -139,3 +139,39 @@ analysis of survivor 5 ran under the same limit of 15 s of CPU
 (``prlimit --cpu=15`` in ``mutants/proofs/spread5.log.cmd``) and stopped
 undecided as before, so ``patience`` does not reach it, and the count stayed
 25 of 30. The ``tool:`` row stays, with ``make gate-test-pin`` standing in.
+
+Views
+-----
+
+``make views`` and ``make view-check`` ran on this database, in the clone
+moved to the release commit, which changes no flow file::
+
+    view_check: foe_func.sdc alone on foe.v, 18490 setup and 18484 hold endpoints constrained, 0 unmatched, PASS
+    view_check: foe_shift.sdc alone on foe.v, 10901 setup and 10895 hold endpoints constrained, 0 unmatched, PASS
+    view_check: foe_SS.lib against the block at SS, 0 problems, PASS
+    view_check: foe_TT.lib against the block at TT, 0 problems, PASS
+    view_check: foe_FF.lib against the block at FF, 0 problems, PASS
+    view-check: PASS
+
+The models' clock-to-output arcs differ from the block by 3.1 ps at most at
+SS and FF and 2.8 ps at TT. The tables are in ``doc/view_check.rst`` and, for
+SS, in ``doc/integration.rst``.
+
+Release check
+-------------
+
+``signoff run signoff/foe.toml --release`` on this database at the release
+commit::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF FAIL foe (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars allow no open row, so the ``tool:`` row of the mutant check
+fails it. Every other check passed, ``electrical`` among them.
+
+Pictures
+--------
+
+``runs/15_floorplan.png`` (``make floorplan_picture``) and
+``runs/15_final.png`` (``make final_picture``) come from the final DEF of
+this run.

@@ -5,49 +5,56 @@ a coherent point-to-multipoint leaf receiver. It takes the equalizer's four
 samples per cycle of each polarization, finds the pilot's coarse offset with
 a 2,048-point FFT, tracks the tone with a CIC, a CORDIC and a loop filter,
 and rotates every sample by the estimated phase. It is one flat block, `foe`,
-of 74,800 synthesized cells (88,019 placed instances) and 20 SRAM macros,
+of 74,800 synthesized cells (88,598 placed instances) and 20 SRAM macros,
 built for ASAP7 with M8, M9 and their vias removed, at 1.0625 GHz, by our own
 Yosys and OpenROAD flow.
 
-![Floorplan of foe, run 14](runs/14_floorplan.png)
+![Floorplan of foe, run 15](runs/15_floorplan.png)
 
-The picture shows the routed design of run 14 from its DEF, one colour for
+The picture shows the routed design of run 15 from its DEF, one colour for
 each unit: SRAM macros blue (capture and twiddle banks in rows N1 and N2 at
 the top, average banks in row S at the bottom, the two delay-line register
 files in row S with two average banks standing on them), the sample band
 from the west pins to the east pins orange, acquisition green, the transmit
 bus from the north pins to the south pins red, and configuration purple. The
-grid and the wires are left out; `runs/14_final.png` shows them.
+grid and the wires are left out; `runs/15_final.png` shows them.
 
 ## Release 1.1
 
-Release 1.1 is commit `8f35920`. It recovers the power that the SRAMs' clock
+Release 1.1 is commit `c64ec42`. It recovers the power that the SRAMs' clock
 pins drew while idle, and closes the sign-off `ir` check in its own count.
 Each acquisition SRAM now has a clock gate of its own, opened only in the
 cycles in which the macro is read or written, and the delay line's register
 files, which run every cycle, stand against the fed south edge
 (`runs/13_power_diagnosis.rst`, `runs/13_gated_sram.rst`). Sign-off power
-fell from 88.7 to 53.7 mW and the `ir` check from 3.70% to 2.40% on VDD.
+fell from 88.7 to 53.8 mW and the `ir` check from 3.70% to 2.40% on VDD.
+Every net is held to 40 loads in the flow's repairs, which closed the last
+slew miss of run 14 (327.4 ps at FF against 320 ps; 227.1 ps now). Run 14's
+commit, `8f35920`, was the first release 1.1 candidate and left that miss
+open (`runs/14_release.rst`).
 
-Run 14 built the design from a clean checkout with an empty `build/` at
-`THREADS=8` and redid its route stage twice, for two hold faults that the run
-showed. `make signoff` then ran at the release commit on that database, which
-every stage found up to date, followed by `make views`, `make view-check` and
-`signoff run signoff/foe.toml --release` (`runs/14_release.rst`). No single
-`make signoff` has yet run from an empty `build/` at `8f35920`.
+Run 15 built the design from a fresh clone with an empty `build/` at
+`THREADS=8`, at `e615bf9`, whose flow files are those of the release
+commit. `signoff run --record` on that database wrote `runs/signoff.csv`,
+and the release commit adds it and the pending list to `e615bf9`
+(`runs/15_release.rst`). Its only failures were the two `electrical`
+pending rows that nothing failed under any more, which the release commit
+removes, besides the open `mutants` row.
 
-`make signoff` ended in SIGNOFF OPEN with 27 checks passed and every own
-check passing, and `signoff run --release`, whose bars allow no open row,
-gave SIGNOFF FAIL with 27 passed and `mutants` and `electrical` failed. The
-block is **not signed off**. The views were built and read back without a
-problem.
+On run 15's database at the release commit, `signoff run signoff/foe.toml
+--release`, whose bars allow no open row, gave SIGNOFF FAIL with 28 checks
+passed and only `mutants` failed; the `record` check passed. `make views` and
+`make view-check` passed at SS, TT and FF. Run 16, a `make signoff` from a
+fresh clone of `c64ec42` with an empty `build/`, was started to show that
+the release commit rebuilds the same database; its result is not in this
+commit.
 
-Two items are open, as listed in `signoff/pending`:
+The block is **not signed off**: one item stays open, as listed in
+`signoff/pending`:
 
 | Item | Figure | Cause |
 |---|---|---|
-| sign-off `electrical` check, slew at FF | 327.4 ps at 12 pins of one net, limit 320 ps | A placement buffer drives 68 loads. The route stage repairs slew on estimated wires with a 15% margin, which this net exceeded on the extracted ones. A swap of its drivers to SLVT without new routing left 324.5 ps. The fix needs a new route with a fanout bound or a larger margin. |
-| sign-off `mutants` check, all modules (`tool:` row) | 25 of 30 caught, limit 26 | One of the 30 is new: the test enable of capture bank 7's SRAM clock gate stuck at 1, which only clocks an idle macro and so changes no output. The check sets such a mutant aside when its own analysis of it finishes, and on this design that analysis stops at its time limit. `make gate-test-pin` proves the claim for both SRAM wrappers and stands in. The bench is fixed for this release. |
+| sign-off `mutants` check, all modules (`tool:` row) | 25 of 30 caught, limit 26 | One of the 30 is new: the test enable of capture bank 7's SRAM clock gate stuck at 1, which only clocks an idle macro and so changes no output. The check sets such a mutant aside when its own analysis of it finishes, and on this design that analysis stops at its limit of 15 s of CPU, which the configuration's `patience` does not change (tried at 10 and 40). `make gate-test-pin` proves the claim for both SRAM wrappers and stands in. The bench is fixed for this release. |
 
 Extra benches under `tests/` do not count at a release, and none is used.
 
@@ -64,22 +71,22 @@ specification's SRAM powers, gave 2.56% and 2.45% and stood in for it
 
 ## Targets and results
 
-Figures come from run 14, the release run of release 1.1. Every figure that
+Figures come from run 15, the release run of release 1.1, at `c64ec42`. Every figure that
 involves the SRAMs rests on their typical-only views and is an estimate.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| clk_dsp setup at SS, 5% OCV, 28 ps uncertainty | 941 ps | met, +25.3 ps | signoff |
+| clk_dsp setup at SS, 5% OCV, 28 ps uncertainty | 941 ps | met, +18.7 ps | signoff |
 | clk_cfg setup at SS | 2,500 ps | met | signoff |
-| Hold at SS, TT and FF, 8 ps uncertainty, both modes | 0 ps | met, +8.7 ps at FF | signoff |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | 0 ps | met, +5.7 ps at FF | signoff |
 | Port budgets (west 425, east 375, transmit 470, configuration 1,000 ps) | as the SDC states | sdc, constrained and clocks pass | signoff |
-| Clock-pin slew at TT | 60 ps | 33.8 ps | signoff |
-| Registers at ports near the mean arrival | 47.1 ps | 29.6 ps | signoff |
-| Slew and capacitance, every corner and mode | Liberty limits | **327.4 ps at FF** on 12 pins of one net, limit 320 ps; met at SS and TT, capacitance met | signoff |
-| SLVT share of instances | at most 25% | 0.0% (21 of 88,019) | `make metrics` |
-| Starting utilization | 52% | 52.3% (core 171.5 x 213.8 um), 57.9% after routing | `make metrics` |
+| Clock-pin slew at TT | 60 ps | 42.2 ps | signoff |
+| Registers at ports near the mean arrival | 47.1 ps | 23.8 ps | signoff |
+| Slew and capacitance, every corner and mode | Liberty limits | met: worst slew 281.9 ps at SS and 227.1 ps at FF against 320 ps, worst capacitance 15.2 fF against 23.0 fF | signoff |
+| SLVT share of instances | at most 25% | 0.1% (90 of 88,598) | `make metrics` |
+| Starting utilization | 52% | 52.3% (core 171.5 x 213.8 um), 58.0% after routing | `make metrics` |
 | Static IR drop per rail at SS, sign-off count with Liberty SRAM power | 3% | 2.40% VDD, 2.31% VSS (15.1 mV) | signoff |
-| Static IR drop per rail at SS, specification's SRAM powers | 3% | 2.47% VDD, 2.33% VSS | `make ir-drop` |
+| Static IR drop per rail at SS, specification's SRAM powers | 3% | 2.46% VDD, 2.33% VSS | `make ir-drop` |
 | M6 / M7 grid straps | 20% / 30% of tracks | 9.0% / 28.6% | `make metrics` |
 | Shapes on M8, M9, V7, V8 | none | none in GDS and DEF | `make layers` |
 | Routing, DRC, LVS | no violation | 0 router violations, 0 judged DRC markers, LVS clean | signoff |
@@ -90,7 +97,7 @@ involves the SRAMs rests on their typical-only views and is an estimate.
 | Coverage, lines and branches | 90% | 100%, 99.7% | signoff |
 | Mutants, all and control | 26 of 30, 14 of 20 | **25 of 30** (a `tool:` row), 20 of 20 | signoff |
 | Die area (goal) | 37,090 to 37,093 um2 | 37,091.8 um2 (172.584 x 214.920 um) | signoff |
-| Power at the workload, SS | no limit | 53.7 mW in the sign-off count (19.6 mW in the SRAMs), 56.3 mW with the specification's SRAM powers | signoff, `scripts/power_split.py` |
+| Power at the workload, SS | no limit | 53.8 mW in the sign-off count (19.6 mW in the SRAMs), 56.4 mW with the specification's SRAM powers | signoff, `scripts/power_split.py` |
 
 ## What is closed and what is open
 
@@ -107,7 +114,9 @@ Closed:
   routing and the GDS streamed with every routed wire and via.
 - Static IR drop in both counts: the sign-off `ir` check passes with the
   SRAMs' Liberty power, and `make ir-drop` with the specification's.
-- Clock-pin slew, down from 59.5 ps at release 1.0 to 33.8 ps.
+- Clock-pin slew, down from 59.5 ps at release 1.0 to 42.2 ps.
+- Slew and capacitance at every corner in both modes, with every net held to
+  40 loads in the flow's repairs (run 14 missed slew at FF by 7.4 ps).
 - The own checks in `make signoff`: scan shift through all ten chains, the
   four-state reset check, SLVT share, utilization, strap track shares,
   removed layers, pilot latency, clock insertion and skew, IR drop and the
@@ -117,13 +126,15 @@ Closed:
   (4 passed, 0 failed, about 22 minutes).
 
 Open:
-- The sign-off `electrical` check at FF: one 68-load net is 7.4 ps over the
-  320 ps slew limit, as above.
 - The sign-off `mutants` check on all modules, a `tool:` row in
-  `signoff/pending`, as above.
-Either keeps release 1.1 from SIGNOFF PASS.
+  `signoff/pending`, as above. It keeps release 1.1 from SIGNOFF PASS.
 
 Weaknesses that pass today:
+- Hold at FF is met by 5.7 ps and setup at SS by 18.7 ps, both less than in
+  run 14 (+8.7 and +25.3 ps). The placement stage's fanout repair inserts
+  BUFx2 buffers with up to 40 loads, so the route stage buffered 144 nets for
+  slew where run 14 buffered three, and its own report, before fill, gave
+  -1.3 ps at SS on one path (`runs/15_release.rst`).
 - Mutants: besides the new survivor, four survive as at release 1.0, argued
   in `tb/README.rst`.
 - The gated SRAMs are clocked one gate delay after their registers, which
