@@ -122,8 +122,8 @@ Closed:
   removed layers, pilot latency, clock insertion and skew, IR drop and the
   SRAM gate test-pin proof.
 - Hand-off views (`make views`) and their read-back check (`make view-check`).
-- CI (`make ci`) passes in a fresh clone with an empty `HOME`, at `9e029ba`
-  (4 passed, 0 failed, about 22 minutes).
+- CI (`make ci`) passes in a fresh clone with an empty `HOME`, at `e8455bb`
+  (4 passed, 0 failed, about 20 minutes).
 
 Open:
 - The sign-off `mutants` check on all modules, a `tool:` row in
