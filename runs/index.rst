@@ -25,14 +25,15 @@ Run    Change                                 Stage      WNS (ps)  TNS (ns)   Ho
 13     gated SRAMs, delay line in row S       sign-off   +24.6     0          -7.6   0         0      20,918    86,084
 14     release 1.1, two route margins         sign-off   +25.3     0          +8.7   0         0      21,059    88,019
 15     fanout bound, slew met                 sign-off   +18.7     0          +5.7   0         0      21,098    88,598
+16     ``make signoff``, clean, at c64ec42    sign-off   +18.7     0          +5.7   0         0      21,098    88,598
 =====  =====================================  =========  ========  =========  =====  ========  =====  ========  ==========
 
 Areas include the 9,597 um2 of macros (run 01 gives Liberty's figure). The
-records are ``01_first_synthesis.rst`` to ``15_release.rst``, with the IR
+records are ``01_first_synthesis.rst`` to ``16_clean_signoff.rst``, with the IR
 split of run 11 in ``11_ir_diagnosis.rst`` and the power split of run 12 in
 ``13_power_diagnosis.rst``. Runs 05 and
 06 give the flow's own timing, which up to run 10 was reported without the
-extracted parasitics (see the run 11 record), runs 07 and 09 to 15 the
+extracted parasitics (see the run 11 record), runs 07 and 09 to 16 the
 signoff command's (setup at SS, hold at the worse of SS and FF). DRC counts
 the router's violations up to run 07 and the deck's judged markers after the
 GDS carried the routing (run 09: 37 of M7.W.2). A route of run 09 that ran out

@@ -44,10 +44,14 @@ removes, besides the open `mutants` row.
 On run 15's database at the release commit, `signoff run signoff/foe.toml
 --release`, whose bars allow no open row, gave SIGNOFF FAIL with 28 checks
 passed and only `mutants` failed; the `record` check passed. `make views` and
-`make view-check` passed at SS, TT and FF. Run 16, a `make signoff` from a
-fresh clone of `c64ec42` with an empty `build/`, was started to show that
-the release commit rebuilds the same database; its result is not in this
-commit.
+`make view-check` passed at SS, TT and FF.
+
+Run 16 ran `make signoff` once from a fresh clone of `c64ec42` with an empty
+`build/` (`runs/16_clean_signoff.rst`). It ended in **SIGNOFF OPEN** with 28
+checks passed and only `mutants` open, every own check passed, and the
+routed and final databases came out byte for byte those of run 15.
+`signoff run --release` on its database gave SIGNOFF FAIL on `mutants` alone,
+as on run 15's. Every figure below holds for both runs.
 
 The block is **not signed off**: one item stays open, as listed in
 `signoff/pending`:
