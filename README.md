@@ -131,7 +131,7 @@ Closed:
   SRAM gate test-pin proof.
 - Hand-off views (`make views`) and their read-back check (`make view-check`).
 - CI (`make ci`) passes in a fresh clone with an empty `HOME`, at `e8455bb`
-  (4 passed, 0 failed, about 20 minutes).
+  and again at `dbc2642` (4 passed, 0 failed, 20 and 25 minutes).
 
 Open:
 - The sign-off `mutants` check on all modules, a `tool:` row in
