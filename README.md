@@ -131,8 +131,9 @@ Closed:
   removed layers, pilot latency, clock insertion and skew, IR drop and the
   SRAM gate test-pin proof.
 - Hand-off views (`make views`) and their read-back check (`make view-check`).
-- CI (`make ci`) passes in a fresh clone with an empty `HOME`, at `e8455bb`
-  and again at `dbc2642` (4 passed, 0 failed, 20 and 25 minutes).
+- CI (`make ci`) passes in a fresh clone with an empty `HOME`, at `e8455bb`,
+  at `dbc2642` and at `f309981` (4 passed, 0 failed, 20, 25 and 22
+  minutes).
 
 Open:
 - The sign-off `mutants` check on all modules, a `tool:` row in
