@@ -5,40 +5,41 @@ Figures are at SS (0.63 V, 100 C) with 5% derates and the func SDC. Before
 the clock tree, clocks are ideal and hold is not judged. Every figure that
 involves the SRAMs rests on their typical-only views and is an estimate.
 
-=====  =====================================  =========  ========  =========  =====  ========  =====  ========  ==========
-Run    Change                                 Stage      WNS (ps)  TNS (ns)   Hold   Overflow  DRC    Area um2  Instances
-=====  =====================================  =========  ========  =========  =====  ========  =====  ========  ==========
-01     first synthesis, FFT_MULTS 1 and 2     synthesis  +3        0          n/a    n/a       n/a    17,380    61,458
-02     first placement                        placement  -138.9    -12.32     n/a    n/a       n/a    18,921    61,458
-03a    LVT only                               placement  -296.7    -16.86     n/a    n/a       n/a    18,735    59,774
-03b    prefix adders, ``&nf``                 placement  -159.7    -4.66      n/a    n/a       n/a    19,333    65,916
-04     pipelined CORDIC                       placement  0 (+62)   0          n/a    n/a       n/a    20,308    74,590
-05     clock tree and routing                 route      0         0          0      0         5      20,841    n/a
-06     final database and GDS                 final      0         0          -25.9  0         5      20,841    83,045
-07     first full sign-off                    sign-off   +32.2     0          -2.5   0         5      20,662    83,045
-08     IR drop on trial grids                 IR         n/a       n/a        n/a    n/a       n/a    n/a       n/a
-09     second full pass, sign-off             sign-off   +29.4     0          +5.6   0         37     20,831    85,394
-10     grid within the deck's widths          sign-off   +27.6     0          +7.1   0         0      20,756    84,993
-11     M6 edge ties; delay-line check         sign-off   +21.3     0          +2.4   0         0      20,702    84,255
-12     release 1.0, clean checkout            sign-off   +21.3     0          +2.4   0         0      20,702    84,255
-13a    power split, IR trials on run 12       IR         n/a       n/a        n/a    n/a       n/a    n/a       n/a
-13     gated SRAMs, delay line in row S       sign-off   +24.6     0          -7.6   0         0      20,918    86,084
-14     release 1.1, two route margins         sign-off   +25.3     0          +8.7   0         0      21,059    88,019
-15     fanout bound, slew met                 sign-off   +18.7     0          +5.7   0         0      21,098    88,598
-16     ``make signoff``, clean, at c64ec42    sign-off   +18.7     0          +5.7   0         0      21,098    88,598
-17     ``mutants`` tried again, sources only  mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
-18     ``mutants`` third try, sources only    mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
-19     ``mutants`` fourth try, sources only   mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
-20     ``mutants`` fifth try, sources only    mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
-21     ``mutants`` sixth try, sources only    mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
-22     ``mutants`` seventh try, sources only  mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
-23     ``mutants`` eighth try, sources only   mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
-24     ``mutants`` ninth try, sources only    mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
-25     ``mutants`` tenth try, sources only    mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
-=====  =====================================  =========  ========  =========  =====  ========  =====  ========  ==========
+=====  ======================================  =========  ========  =========  =====  ========  =====  ========  ==========
+Run    Change                                  Stage      WNS (ps)  TNS (ns)   Hold   Overflow  DRC    Area um2  Instances
+=====  ======================================  =========  ========  =========  =====  ========  =====  ========  ==========
+01     first synthesis, FFT_MULTS 1 and 2      synthesis  +3        0          n/a    n/a       n/a    17,380    61,458
+02     first placement                         placement  -138.9    -12.32     n/a    n/a       n/a    18,921    61,458
+03a    LVT only                                placement  -296.7    -16.86     n/a    n/a       n/a    18,735    59,774
+03b    prefix adders, ``&nf``                  placement  -159.7    -4.66      n/a    n/a       n/a    19,333    65,916
+04     pipelined CORDIC                        placement  0 (+62)   0          n/a    n/a       n/a    20,308    74,590
+05     clock tree and routing                  route      0         0          0      0         5      20,841    n/a
+06     final database and GDS                  final      0         0          -25.9  0         5      20,841    83,045
+07     first full sign-off                     sign-off   +32.2     0          -2.5   0         5      20,662    83,045
+08     IR drop on trial grids                  IR         n/a       n/a        n/a    n/a       n/a    n/a       n/a
+09     second full pass, sign-off              sign-off   +29.4     0          +5.6   0         37     20,831    85,394
+10     grid within the deck's widths           sign-off   +27.6     0          +7.1   0         0      20,756    84,993
+11     M6 edge ties; delay-line check          sign-off   +21.3     0          +2.4   0         0      20,702    84,255
+12     release 1.0, clean checkout             sign-off   +21.3     0          +2.4   0         0      20,702    84,255
+13a    power split, IR trials on run 12        IR         n/a       n/a        n/a    n/a       n/a    n/a       n/a
+13     gated SRAMs, delay line in row S        sign-off   +24.6     0          -7.6   0         0      20,918    86,084
+14     release 1.1, two route margins          sign-off   +25.3     0          +8.7   0         0      21,059    88,019
+15     fanout bound, slew met                  sign-off   +18.7     0          +5.7   0         0      21,098    88,598
+16     ``make signoff``, clean, at c64ec42     sign-off   +18.7     0          +5.7   0         0      21,098    88,598
+17     ``mutants`` tried again, sources only   mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
+18     ``mutants`` third try, sources only     mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
+19     ``mutants`` fourth try, sources only    mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
+20     ``mutants`` fifth try, sources only     mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
+21     ``mutants`` sixth try, sources only     mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
+22     ``mutants`` seventh try, sources only   mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
+23     ``mutants`` eighth try, sources only    mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
+24     ``mutants`` ninth try, sources only     mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
+25     ``mutants`` tenth try, sources only     mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
+26     ``mutants`` eleventh try, sources only  mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
+=====  ======================================  =========  ========  =========  =====  ========  =====  ========  ==========
 
 Areas include the 9,597 um2 of macros (run 01 gives Liberty's figure). The
-records are ``01_first_synthesis.rst`` to ``25_mutants_retry.rst``, with the IR
+records are ``01_first_synthesis.rst`` to ``26_mutants_retry.rst``, with the IR
 split of run 11 in ``11_ir_diagnosis.rst`` and the power split of run 12 in
 ``13_power_diagnosis.rst``. Runs 05 and
 06 give the flow's own timing, which up to run 10 was reported without the
