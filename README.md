@@ -140,10 +140,10 @@ Closed:
   at `7c27147`, at `ba38fe0`, at `8fec06a`, at `07bfdcb`, at `bd0f683`,
   at `b925380`, at `a38e084`, at `ae60053`, at `8469d60`, at `3c9aa96`,
   at `f7f08f8`, at `15f5515`, at `9b46fb8`, at `ed50c34`, at `53f9015`,
-  at `ffe85aa` and at `723376b` (4 passed, 0 failed, 20, 25, 22, 19, 23, 24,
-  22, 21, 23, 21, 22, 23, 24, 20, 19, 22, 23, 22, 20, 19, 16, 15, 13, 14,
-  11, 12, 12, 13, 16, 17, 15, 15, 18, 15, 17, 14, 17, 18, 16, 16, 17, 18 and
-  17 minutes).
+  at `ffe85aa`, at `723376b` and at `d9265e5` (4 passed, 0 failed, 20, 25,
+  22, 19, 23, 24, 22, 21, 23, 21, 22, 23, 24, 20, 19, 22, 23, 22, 20, 19,
+  16, 15, 13, 14, 11, 12, 12, 13, 16, 17, 15, 15, 18, 15, 17, 14, 17, 18,
+  16, 16, 17, 18, 17 and 18 minutes).
 
 Open:
 - The sign-off `mutants` check on all modules, a `tool:` row in
