@@ -79,6 +79,7 @@ Run    Change                                  Stage      WNS (ps)  TNS (ns)   H
 67     ``mutants`` 52nd try, sources only      mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
 68     ``mutants`` 53rd try, sources only      mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
 69     ``mutants`` 54th try, sources only      mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
+70     ``mutants`` 55th try, sources only      mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
 =====  ======================================  =========  ========  =========  =====  ========  =====  ========  ==========
 
 Areas include the 9,597 um2 of macros (run 01 gives Liberty's figure). The
