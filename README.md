@@ -51,7 +51,11 @@ Run 16 ran `make signoff` once from a fresh clone of `c64ec42` with an empty
 checks passed and only `mutants` open, every own check passed, and the
 routed and final databases came out byte for byte those of run 15.
 `signoff run --release` on its database gave SIGNOFF FAIL on `mutants` alone,
-as on run 15's. Every figure below holds for both runs.
+as on run 15's. Run 77 repeated both steps from a fresh clone of `c64ec42` on
+a new machine, with its build cache empty, and got the same results and the
+same figures (`runs/77_clean_signoff_new_machine.rst`); its databases were
+not compared byte for byte with run 15's, which that machine did not have.
+Every figure below holds for runs 15, 16 and 77.
 
 The block is **not signed off**: one item stays open, as listed in
 `signoff/pending`:
