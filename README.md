@@ -64,13 +64,13 @@ The block is **not signed off**: one item stays open, as listed in
 |---|---|---|
 | sign-off `mutants` check, all modules (`tool:` row) | 25 of 30 caught, limit 26 | One of the 30 is new: the test enable of capture bank 7's SRAM clock gate stuck at 1, which only clocks an idle macro and so changes no output. The check sets such a mutant aside when its own analysis of it finishes, and on this design that analysis stops at its limit of 15 s of CPU, which the configuration's `patience` does not change (tried at 10 and 40). `make gate-test-pin` proves the claim for both SRAM wrappers and stands in. The bench is fixed for this release. |
 
-Runs 17 to 76 and 78 to 86 ran the `mutants` check again on the release
+Runs 17 to 76 and 78 to 87 ran the `mutants` check again on the release
 sources with signoff 1.6d and got the same 25 of 30, the same survivors
 and the same undecided analysis of survivor 5
 (`runs/17_mutants_retry.rst` to `runs/76_mutants_retry.rst`,
-`runs/78_mutants_retry.rst` to `runs/86_mutants_retry.rst`); runs 17 to
+`runs/78_mutants_retry.rst` to `runs/87_mutants_retry.rst`); runs 17 to
 75 also got the same draw, run 76, on a new machine, compared its
-survivors only, and runs 78 to 86 got the draw of runs 76 and 77.
+survivors only, and runs 78 to 87 got the draw of runs 76 and 77.
 
 Extra benches under `tests/` do not count at a release, and none is used.
 
