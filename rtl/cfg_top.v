@@ -49,6 +49,7 @@ wire link_rst = rst | dsp_rst;
 
 // Input holding register
 reg        held_valid;
+reg        held_stale;
 reg [31:0] held_data;
 reg        consume;
 
@@ -69,6 +70,15 @@ always @(posedge clk) begin
         held_valid <= 1'b1;
     end else if (consume) begin
         held_valid <= 1'b0;
+    end
+end
+
+// A word still held while the clk_dsp reset is seen belongs to a request that the reset ends
+always @(posedge clk) begin
+    if (rst | take_in) begin
+        held_stale <= 1'b0;
+    end else if (dsp_rst & held_valid) begin
+        held_stale <= 1'b1;
     end
 end
 
@@ -200,7 +210,10 @@ always @(*) begin
                 reply_opcode = held_opcode;
                 reply_address = held_address;
                 send_address = held_address;
-                if (held_header) begin
+                if (held_header & held_stale) begin
+                    reply_load = 1'b1;
+                    reply_status = STATUS_RESET;
+                end else if (held_header) begin
                     case (held_opcode)
                         OP_WRITE: begin
                             state_next = STATE_WRITE_DATA;
