@@ -355,10 +355,12 @@ def track(stimulus, sets, coarse_changes=(), kp=1, kf=2, lock_tol=0x010000, dela
         if reseed:
             e = 0
             P = theta
-            # keep F only as a locked drift; unlocked it may follow an alias
-            if locked:
-                correction = (bin_new - bin_nco) * BIN_STEP if reseed_correction else 0
-                F = int(wrap24(F - correction))
+            # keep F only as a locked drift that the new bin confirms, since a lock
+            # may sit on an alias 32 bins away
+            correction = (bin_new - bin_nco) * BIN_STEP if reseed_correction else 0
+            carried = int(wrap24(F - correction))
+            if locked and -BIN_STEP <= carried < BIN_STEP:
+                F = carried
             else:
                 F = 0
             bin_nco = bin_new

@@ -35,6 +35,8 @@ reg         load_go;
 reg  [23:0] predicted_phase;
 reg  [23:0] base_freq;
 reg  [10:0] bin_step;
+reg  [23:0] carry_freq;
+reg         carry;
 reg  [23:0] reseed_freq;
 reg  [23:0] reseed_total;
 
@@ -45,13 +47,17 @@ wire [23:0] freq_step = $signed(error) >>> ({1'b0, kf} + 5'd6);
 wire [23:0] error_size = error[23] ? -error : error;
 
 // Terms held between estimates
-// Unlocked, F may follow an alias of the tone at coarse 0, so a re-seed then starts from 0.
+// The loop cannot tell frequencies 32 bins apart, so a lock may sit on an alias of the tone. A re-seed
+// keeps F only when the new coarse bin lies within one bin of the tracked total, and otherwise starts
+// from 0.
 always @(posedge clk) begin
     predicted_phase <= tone_phase + {residual_freq[17:0], 6'd0};
     base_freq <= residual_freq + {nco_bin, 13'd0};
     bin_step <= bin - nco_bin;
-    reseed_freq <= lock ? residual_freq - {bin_step, 13'd0} : 24'd0;
-    reseed_total <= lock ? base_freq : {bin, 13'd0};
+    carry_freq <= residual_freq - {bin_step, 13'd0};
+    carry <= lock & ((carry_freq[23:13] == 11'h000) | (carry_freq[23:13] == 11'h7ff));
+    reseed_freq <= carry ? carry_freq : 24'd0;
+    reseed_total <= carry ? base_freq : {bin, 13'd0};
 end
 
 // Mixer phase at the reference sets
