@@ -28,11 +28,12 @@ include flow/stage.mk
 -include scripts/own.mk
 
 # Full sign-off from a clean checkout: the flow to GDS, the signoff command and our own checks
+# The scan chains are shifted in the final netlist, which clock-tree and route repairs have changed.
 .PHONY: signoff
-signoff: $(FOE_BUILD)/final.gds signoff/power_sources.toml
+signoff: $(FOE_BUILD)/final.gds $(FOE_BUILD)/final.v signoff/power_sources.toml
 	@status=0; \
 	signoff run signoff/foe.toml --out build/signoff/foe || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks SCAN_DB=$(FOE_BUILD)/final.v || status=1; \
 	exit $$status
 
 # Landing checks, as .ci/run calls them

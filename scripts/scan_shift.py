@@ -1,4 +1,4 @@
-"""Scan shift simulation of the placed foe netlist, one line per chain."""
+"""Scan shift simulation of a placed or final foe netlist, one line per chain."""
 
 import argparse
 import gzip
