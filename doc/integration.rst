@@ -203,9 +203,10 @@ low.
 ======================  ===========  ===========================================
 Reset                   Minimum low  Result
 ======================  ===========  ===========================================
-``rst_dsp_n`` alone     40 ns        ``clk_dsp`` logic reset. A request in
-                                     flight is answered with a RESET reply, and
-                                     a reply already assembled is still sent.
+``rst_dsp_n`` alone     40 ns        ``clk_dsp`` logic reset. A request not
+                                     yet answered, whether in flight or waiting
+                                     in the block, gets one RESET reply, after
+                                     any reply already assembled.
 ``rst_cfg_n`` alone     40 ns        parser and reply former reset, a reply in
                                      progress is cut, and the registers and
                                      ``clk_dsp`` outputs are unaffected.
@@ -298,7 +299,9 @@ because no reset clears it. It holds 512 words, word ``i`` carrying ``C[i]``
 in bits 31:16 and ``S[i]`` in bits 15:0, with
 ``C[i] = min(32767, round(32768*cos(2*pi*i/2048)))`` and ``S[i]`` the same
 with the sine. The load can be split over several packets of 1 to 512 words.
-A full load takes at least 513 ``clk_cfg`` cycles, about 1.3 us. A load sent
+Each word makes a handshake round trip between the clocks of about seven
+``clk_cfg`` cycles, so a full load takes about 3,592 ``clk_cfg`` cycles from
+header to reply, 9.0 us at 400 MHz and 941 ps. A load sent
 while an acquisition runs is refused with BUSY and must be repeated later.
 
 A typical start-up is:
@@ -308,10 +311,12 @@ A typical start-up is:
 3. Write ``AVG_DEPTH``, ``LOOP_GAIN``, ``LOCK_TOL`` and ``DELAY`` if the reset
    values do not suit.
 4. Write ``CTRL`` bit 0 to start an acquisition, and read ``ACQ_STATUS``
-   until ``done`` is set. At the reset depth of 4 frames and with one FFT
+   until ``busy`` is clear. At the reset depth of 4 frames and with one FFT
    multiplier this takes about 0.1 ms.
 5. Wait for ``dout_lock``, which is also ``STATUS`` bit 0.
 
 A later acquisition can be started in service at any time. When it ends,
-the tracker re-seeds and keeps its total frequency, and ``dout_lock`` stays
-low until eight good estimates have followed.
+the tracker re-seeds. If it was locked and the tone has not moved by more than
+about a bin from the tracked frequency, as with a drift that it followed, it
+keeps its total frequency. After a larger step it starts again from the new
+bin. ``dout_lock`` stays low until eight good estimates have followed.

@@ -45,8 +45,8 @@ Both configuration streams are valid/ready: a word moves on a rising edge of
 ``clk_cfg`` at which valid and ready are both high. ``cfg_in_ready`` is low
 while either domain is in reset, as the synchronized resets see it. It falls
 within two ``clk_cfg`` cycles after ``rst_cfg_n`` falls, and within two
-``clk_dsp`` and three ``clk_cfg`` cycles after ``rst_dsp_n`` falls. A word
-taken in that window belongs to a request that the reset then ends. Every
+``clk_dsp`` and three ``clk_cfg`` cycles after ``rst_dsp_n`` falls. A request
+taken in that window is ended by the reset, as given under `Resets`_. Every
 other output with a reset value takes it within three cycles of its own clock
 after its own reset falls (``cfg_out_valid`` after ``rst_cfg_n``, and
 ``dout_valid``, ``dout_lock`` and ``txb_out_valid`` after ``rst_dsp_n``), and
@@ -82,7 +82,8 @@ estimate     4       none                      two words: frequency, phase
 A twiddle payload word holds ``C[i]`` in bits 31:16 and ``S[i]`` in bits
 15:0, for ``i`` from the first index on. Both are at most 32,767, so bit 31 is
 clear. The estimate reply gives ``f`` and ``L`` of the same estimate, each as
-a 24-bit value in bits 23:0.
+a 24-bit value in bits 23:0. Before the first estimate after ``rst_dsp_n`` both
+words are 0.
 
 Every complete request gets exactly one reply, in request order. A reply
 header has bit 31 set, the opcode in 30:28, the status in 27:24, zeros in
@@ -93,18 +94,27 @@ status OK.
 Status  Name      When
 ======  ========  ==================================================================
 0       OK        done
-1       BUSY      twiddle load while an acquisition runs; no word is written
+1       BUSY      twiddle load while an acquisition runs, also when a new header
+                  later cuts the load short. No word is written.
 2       ERROR     cut short by a new header, unknown opcode, unknown or read-only
                   address, twiddle range past 511 or a count of 0
-3       RESET     the request was lost to a ``rst_dsp_n`` reset
+3       RESET     the request was ended by a ``rst_dsp_n`` reset before its reply
+                  was assembled
 ======  ========  ==================================================================
 
 A packet cut short by a new header gets an error reply, and the new header
-starts the next packet. Payload words of a refused or erroneous request are
-taken and discarded. A reply is assembled whole on ``clk_cfg`` before its
-first word is presented, and once presented it is sent to the end whatever
-``clk_dsp`` does. Only ``rst_cfg_n`` can cut it. While a reply waits for
-``cfg_out_ready``, ``cfg_in_ready`` may stay low.
+starts the next packet. The words of a cut twiddle load that were taken before
+the header are written. Payload words of a refused or erroneous request are
+taken and discarded. A twiddle load refused at its header (BUSY, or ERROR for
+its range) is answered as soon as it is refused, so the reply can come before
+the rest of its payload.
+
+A reply is assembled whole on ``clk_cfg`` before its first word is presented,
+and once presented it is sent to the end whatever ``clk_dsp`` does. Only
+``rst_cfg_n`` can cut it. While a reply waits for ``cfg_out_ready``, the block
+takes at most one more word and then holds ``cfg_in_ready`` low. The ring must
+therefore take replies while it sends, and ``cfg_out_ready`` must not wait for
+the end of a packet.
 
 Registers
 ---------
@@ -121,7 +131,9 @@ Address  Name         Type  Reset         Fields
 0x0003   LOOP_GAIN    RW    0x0201        3:0: kp; 11:8: kf
 0x0004   LOCK_TOL     RW    0x010000      23:0: lock threshold on ``|e|``
 0x0005   DELAY        RW    50            6:0: D, 2 to 64
-0x0006   ACQ_STATUS   RO    0             0: busy; 1: done; 26:16: coarse bin
+0x0006   ACQ_STATUS   RO    0             0: busy. 1: done, set at the end of
+                                          the first acquisition and cleared only
+                                          by ``rst_dsp_n``. 26:16: coarse bin
 0x0007   STATUS       RO    0             0: lock (``dout_lock``)
 =======  ===========  ====  ============  =====================================
 
@@ -148,8 +160,8 @@ Estimate read against an estimate update        Both words come from one estimat
                                                 before or the one after the update
 Read of ``ACQ_STATUS`` as a search ends         Either the old or the new value, whole
 Reply waiting under back-pressure               Held until taken; no new request is started
-``DELAY`` write                                 Output undefined and ``dout_valid`` low for
-                                                72 cycles
+``DELAY`` write                                 ``dout_data`` undefined and ``dout_valid``
+                                                low for 72 cycles
 ==============================================  ==========================================
 
 Resets
@@ -163,11 +175,16 @@ crossing are held in reset while either domain is in reset.
 ========================  ======================  ================================
 Event                     Minimum low time        Effect
 ========================  ======================  ================================
-``rst_dsp_n`` alone       40 ns                   clk_dsp logic to its reset state;
-                                                  the parser ends an unfinished
-                                                  request with one RESET reply and
-                                                  discards words until a header; a
-                                                  reply already assembled is sent
+``rst_dsp_n`` alone       40 ns                   clk_dsp logic to its reset state.
+                                                  Every request without an
+                                                  assembled reply when the reset
+                                                  reaches the parser gets one
+                                                  RESET reply, after the replies
+                                                  already assembled. A request
+                                                  taken whole before the fall but
+                                                  not started also gets one RESET
+                                                  reply. The parser then discards
+                                                  words until a header.
 ``rst_cfg_n`` alone       40 ns                   parser and reply former cleared,
                                                   any reply cut; clk_dsp keeps
                                                   running; only a write already
@@ -175,6 +192,13 @@ Event                     Minimum low time        Effect
                                                   it gets no reply
 both                      40 ns                   everything to its reset state
 ========================  ======================  ================================
+
+The ``rst_dsp_n`` reset reaches the parser at the end of the window given
+under `Ports`_. A request has no assembled reply then if it is in flight or
+still waiting for payload words, if it waits behind a reply or behind a
+request in flight, or if it was taken in the window. A header that the parser
+refuses by itself (an unknown opcode, or a twiddle load with a bad range or
+count) can be answered ERROR within the window, and then gets no RESET reply.
 
 The design needs about 11 ns (four ``clk_cfg`` cycles and one ``clk_dsp``
 cycle), which the unit bench confirmed by sweeping the length with
@@ -186,11 +210,13 @@ gate is open while the synchronized ``rst_dsp_n`` is asserted, so gated
 registers see their reset.
 
 After ``rst_dsp_n``, ``dout_valid`` stays low until set 0 reaches the output
-(``D + 7`` cycles). Until then ``dout_freq`` is 0, and ``dout_phase`` is 0 for
-every set up to set -8 and holds ``L(0)`` from set -7, the reference set of
-estimate 0. After a reset in mid-traffic ``dout_data`` carries the delay
-line's last words in that window, as the specification's section on the
-delay line across a reset gives them. After power-up it is not defined. The
-twiddle table is not cleared by reset and must be loaded before the first
-acquisition. The average banks are rewritten by every
-acquisition's first frame.
+(``D + 7`` cycles). Let ``A`` be the first ``clk_dsp`` edge that samples
+``rst_dsp_n`` low. From edge ``A + 11`` until set 0, ``dout_freq`` is 0, and
+``dout_phase`` is 0 for every set up to set -8 and holds ``L(0)`` from set -7,
+the reference set of estimate 0. Before edge ``A + 11`` neither port is
+defined, as ``dout_data`` is not. After a reset in mid-traffic ``dout_data``
+carries the delay line's last words until set 0, as the specification's
+section on the delay line across a reset gives them. After power-up it is not
+defined. The twiddle table is not cleared by reset and must be loaded before
+the first acquisition. The average banks are rewritten by every acquisition's
+first frame.

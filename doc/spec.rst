@@ -52,10 +52,11 @@ is on ``dout_data`` for the bench to sample at edge ``n + D + 7``.
 
 ``D`` is the ``DELAY`` register, 2 to 64, reset value ``D0 = 50`` (latency 57
 cycles). ``dout_valid`` for set ``t`` equals ``din_valid`` of set ``t``, and
-is low for every set before set 0. After a write to ``DELAY`` the output is
-not defined, and ``dout_valid`` is held low for 72 cycles from the cycle in
+is low for every set before set 0. After a write to ``DELAY``, ``dout_data``
+is not defined and ``dout_valid`` is held low for 72 cycles from the cycle in
 which the new value takes effect. That cycle lies between the acceptance of
-the request's header and its reply.
+the request's header and its reply. ``dout_phase``, ``dout_freq`` and
+``dout_lock`` keep their rules through those cycles.
 
 Each rotator lane applies ``e^{-j phi}``, where ``phi`` is the lane phase.
 With ``c`` and ``s`` from the sine and cosine table below::
@@ -139,23 +140,28 @@ The filter keeps the tone phase ``P`` and the residual frequency ``F`` (both
 
 An update is a *re-seed* instead when it is the first estimate after reset or
 the first estimate that is not dropped after a coarse change (every
-``coarse_update``, even one that returns the same bin, counts as a change). A re-seed sets ``P' = theta`` and
-``e = 0``. It sets ``F' = wrap24(F - (bin_new - bin_old) * 2^13)`` if
-``dout_lock`` was high after the last update before it, and ``F' = 0``
-otherwise (``F`` is kept after reset,
-where it is 0). Before the first acquisition the tracker runs at a coarse
-frequency of 0 and measures the phase once per 64 samples, so it follows an
-alias of the tone whenever the tone lies more than 16 bins out. Its ``F`` is
-then meaningless and is dropped. Once locked after an acquisition, ``F`` is a
-real drift and is kept.
+``coarse_update``, even one that returns the same bin, counts as a change).
+A re-seed sets ``P' = theta`` and ``e = 0``. With ``bin_old`` the NCO's
+coarse bin before it, the carried frequency is::
+
+    C = wrap24(F - (bin_new - bin_old) * 2^13)
+
+The re-seed sets ``F' = C`` if ``dout_lock`` was high after the last update
+before it and ``-2^13 <= C < 2^13``, and ``F' = 0`` otherwise. ``C`` lies in that range,
+within one bin, when the new coarse bin agrees with the tracked total
+frequency. The loop measures the phase once per 64 samples, so it cannot tell
+frequencies 32 bins apart, and after a step of more than 16 bins it can lock on
+an alias of the tone. ``dout_lock`` alone does not show that the tracked
+frequency is the tone's, so the carry is kept only when the acquisition
+confirms it.
 
 When an acquisition ends, the mixer switches to the new coarse frequency at a
 set ``tc``. Estimates whose window holds sets on both sides of ``tc``
 (``Tj - 45 < tc <= Tj``) are dropped: no update, no NCO load. The first
 estimate whose window lies wholly at or after ``tc`` is the re-seed, and the
-NCO's coarse frequency changes to ``bin_new`` at that update. The total
-frequency is therefore not changed by a re-acquisition of a tone that did not
-move, which is the case in which the tracker had already followed a drift.
+NCO's coarse frequency changes to ``bin_new`` at that update. When the carry
+is kept, the total frequency is therefore unchanged by the re-acquisition, as
+for a tone that the tracker had followed while it stood still or drifted.
 
 Load value
 ~~~~~~~~~~
@@ -296,7 +302,7 @@ Peak search
 After the last frame the bin with the largest ``avg`` wins, the lowest ``b``
 on a tie. The coarse offset is ``b`` read as a signed 11-bit value (``b -
 2048`` for ``b >= 1024``). It is written to ``ACQ_STATUS``, ``busy`` falls
-and ``done`` rises, and the mixer switches at the next set ``tc`` with ``tc
+and ``done`` is set, and the mixer switches at the next set ``tc`` with ``tc
 mod 16 = 0``.
 
 Sizing
