@@ -7,8 +7,10 @@ to 1.12 are the findings of that review, and rows 2.1 to 2.4 the four cases
 found by a second review. Rows 3.1 and 3.2 were found by the reference model
 while the specification was written, and were reviewed the same way. Rows 4.1
 to 4.5 were found while the layout was closed, by the sign-off runs, the IR
-analysis and the mutant check, and rows 5.1 to 5.12 during release 1.1, by
-the power split, the sign-off runs and the flow's stage reports. Every fix
+analysis and the mutant check, rows 5.1 to 5.12 during release 1.1, by
+the power split, the sign-off runs and the flow's stage reports, and rows
+6.1 to 6.3 after release 1.1, by directed cases against the interface and
+the specification. Every fix
 is now part of the plan, the specification and the interface document. Bench
 runs are named by their plusargs. All twelve bench runs pass on the RTL at
 the commit that the README names (``signoff run --only bench``).
@@ -164,9 +166,10 @@ the commit that the README names (``signoff run --only bench``).
        never completed and no reply is sent, so the ring waits for a reply
        that never comes.
      - serious
-     - The parser ends the unfinished request with one RESET reply (status
-       3) and discards words until the next header. A reply that is already
-       assembled is still sent.
+     - Every request without an assembled reply when the reset reaches the
+       parser gets one RESET reply (status 3), and the parser discards words
+       until the next header. A reply that is already assembled is still
+       sent.
      - ``+test=reset_dsp`` (every cycle of a transfer, and during a twiddle
        load)
    * - 2.3
@@ -206,7 +209,8 @@ the commit that the README names (``signoff run --only bench``).
        bins off at -501 bins, with lanes 1 to 3 rotated by a further 1/4,
        1/2 and 3/4 turn.
      - serious
-     - A re-seed keeps ``F`` only if ``dout_lock`` was high, and starts from
+     - A re-seed keeps ``F`` only if ``dout_lock`` was high and the new bin
+       lies within one bin of the tracked frequency, and starts from
        ``F = 0`` otherwise.
      - ``+test=offsets`` (frequency check at -501 bins)
    * - 4.1
@@ -364,4 +368,32 @@ the commit that the README names (``signoff run --only bench``).
        them instead.
      - tree stage report, run 15 (+10.6 ps at SS); sign-off ``slack``
        (+18.7 ps)
-
+   * - 6.1
+     - ``rst_dsp_n`` falls while a read of ``DELAY`` is taken at the second
+       ``clk_cfg`` edge after the fall, or while a write header waits
+       behind a reply under back-pressure. The header is still in the
+       parser's holding register, so after the reset it starts as a new
+       request, gets OK and takes the next word as its payload.
+     - minor
+     - A word held while the synchronized reset is high is marked, and such
+       a header gets one RESET reply after the reset. Such a payload word is
+       discarded.
+     - ``+test=reset_dsp`` (a read, a start and a twiddle load at edges 1
+       to 3 after the fall, a read behind a request in flight, and a write
+       held behind a reply)
+   * - 6.2
+     - A locked pilot steps by 22 bins, or returns 19 bins lower after an
+       absence. The loop, which measures the phase once per 64 samples,
+       locks on the alias 32 bins away, and the re-seed after a new
+       acquisition carries that alias, so ``dout_freq`` stays 32 bins off.
+     - serious
+     - A re-seed keeps ``F`` only if the carried value lies within one bin.
+     - ``+test=reacq`` (cases ``alias_step`` and ``alias_absent``)
+   * - 6.3
+     - The scan shift check of ``make signoff`` simulated the placed
+       database, and the tree and route stages then add hold buffers and
+       rewire the shift paths.
+     - moderate
+     - ``make signoff`` shifts every chain in the final netlist and checks
+       the chain report against its scan flops.
+     - ``make signoff`` (run 89)

@@ -133,6 +133,12 @@ class Stimulus:
         self.phase_x = tone_phase(samples, case["px"], case["fx"], case.get("fx2"), step_set)
         phase_y = tone_phase(samples, case["py"], case["fy"])
         xi, xq = tone_samples(self.phase_x, case["ax"])
+        absent = case.get("absent", 0)
+        if absent and step_set is not None:
+            n = np.arange(samples)
+            gone = (n >= 4 * step_set) & (n < 4 * (step_set + absent))
+            xi = np.where(gone, 0, xi)
+            xq = np.where(gone, 0, xq)
         yi, yq = tone_samples(phase_y, case["ay"])
         components = np.stack([xi, xq, yi, yq], axis=1)
         if case["noise"]:
@@ -319,7 +325,7 @@ class TrackerResult:
 
 
 def track(stimulus, sets, coarse_changes=(), kp=1, kf=2, lock_tol=0x010000, delay=D0,
-          reseed_correction=True, mixer_phase_term=True):
+          reseed_correction=True, mixer_phase_term=True, carry_within_bin=True):
     """Pilot tracker, NCO, lock and data path for output sets 0..sets-1.
 
     coarse_changes lists (tc, bin) pairs: the mixer takes the new bin at set tc."""
@@ -359,7 +365,7 @@ def track(stimulus, sets, coarse_changes=(), kp=1, kf=2, lock_tol=0x010000, dela
             # may sit on an alias 32 bins away
             correction = (bin_new - bin_nco) * BIN_STEP if reseed_correction else 0
             carried = int(wrap24(F - correction))
-            if locked and -BIN_STEP <= carried < BIN_STEP:
+            if locked and (-BIN_STEP <= carried < BIN_STEP or not carry_within_bin):
                 F = carried
             else:
                 F = 0

@@ -15,11 +15,11 @@ ARM_SETS = 128
 
 FIELDS = ["fx", "px", "ax", "fy", "py", "ay", "noise", "seed", "sets", "gaps", "bin1", "phase_tol",
           "acq1_set", "avg_depth", "kp", "kf", "lock_tol", "delay", "fx2", "step_after", "acq2_after",
-          "bin2", "settle", "freq_tol"]
+          "bin2", "settle", "freq_tol", "absent"]
 
 DEFAULTS = dict(fy=0, py=0, ay=0, noise=1, gaps=0, bin1=0, phase_tol=0, acq1_set=NONE, avg_depth=3,
                 kp=1, kf=2, lock_tol=0x010000, delay=fm.D0, fx2=None, step_after=NONE, acq2_after=NONE,
-                bin2=0, settle=0, freq_tol=0)
+                bin2=0, settle=0, freq_tol=0, absent=0)
 
 # Acquisition timings as (frame cycles, capture delay, search cycles, start delay, done poll delay).
 # The rows cover one and two FFT multipliers, and the delays move tc against the estimates. The last
@@ -215,6 +215,71 @@ def tolerance_case(name, case, freq_check=True):
     if settle:
         print("  %d runs; outputs between the first load after the step and the step reach a phase error of %d"
               % (len(runs), early))
+    return case, runs
+
+
+def alias_checked(result, events, timing):
+    """Mask of the output sets that the testbench checks in an alias case.
+
+    The checks stop at ws. When the bench sees the second acquisition done, its output is at set
+    tc2 + poll delay - (D + 7), and the checks arm again once dout_lock has been high for ARM_SETS
+    sets in a row from there."""
+    end = events["end"]
+    mask = np.zeros(end, dtype=bool)
+    arm = armed_from(result.lock)
+    seen = events["tc2"] + timing[4] - (fm.D0 + 7)
+    rearm = armed_from(result.lock[seen:])
+    if arm is None or rearm is None:
+        return mask, None
+    mask[arm:events["settle_from"]] = True
+    mask[seen + rearm:] = True
+    return mask & result.valid, seen + rearm
+
+
+def alias_case(name, case):
+    """A pilot that moves by more than 16 bins, which the tracker follows to an alias 32 bins away.
+
+    Only the second acquisition brings the tracker back to the pilot, so the checks pause from ws
+    until they arm again after that acquisition."""
+    runs = []
+    stimulus = None
+    for timing in case_timings(case):
+        stimulus, result, events = simulate(case, timing, stimulus)
+        assert (events["bin1"], events["bin2"]) == (case["bin1"], case["bin2"]), (name, events["bin1"], events["bin2"])
+        runs.append((timing, stimulus, result, events))
+
+    phase_max = freq_max = 0
+    rearms = []
+    tails = []
+    for timing, stimulus, result, events in runs:
+        phase, freq = errors(stimulus, result, events)
+        mask, rearm = alias_checked(result, events, timing)
+        assert rearm is not None, name
+        phase_max = max(phase_max, int(phase[mask].max()))
+        freq_max = max(freq_max, int(freq[mask].max()))
+        rearms.append(rearm - events["tc2"])
+        tails.append(int(mask[rearm:].sum()))
+    phase_tol = ceil_to(1.5 * phase_max, 4096)
+    freq_tol = max(1024, ceil_to(2 * freq_max, 256))
+    assert freq_tol < fm.BIN_STEP // 4 and min(tails) >= 1000
+
+    case = dict(case, phase_tol=phase_tol, settle=NONE, freq_tol=freq_tol)
+    write_param(name, case)
+    print("%-13s bins %d/%d, phase max %d (%.5f turn), tol %d (%.5f turn), freq max %d, tol %d; checks armed again "
+          "tc2+%d to tc2+%d, then %d to %d sets checked"
+          % (name, case["bin1"], case["bin2"], phase_max, phase_max / 2 ** 24, phase_tol, phase_tol / 2 ** 24,
+             freq_max, freq_tol, min(rearms), max(rearms), min(tails), max(tails)))
+
+    # The same runs with F carried at every re-seed after a lock
+    missed = []
+    for timing, stimulus, _, _ in runs:
+        _, result, events = simulate(case, timing, stimulus, carry_within_bin=False)
+        _, freq = errors(stimulus, result, events)
+        mask, _ = alias_checked(result, events, timing)
+        missed.append(int(freq[mask].max()) if mask.any() else 0)
+    missed = np.array(missed)
+    print("  with F carried at every re-seed after a lock: frequency error over the tolerance in %d of %d runs, "
+          "up to %.2f bins" % ((missed > freq_tol).sum(), len(runs), missed.max() / fm.BIN_STEP))
     return case, runs
 
 
@@ -432,6 +497,18 @@ REACQ = dict(fx=bins(10.1), fx2=bins(13.1), px=0x5A0000, ax=100, fy=bins(-300.7)
 FULLSCALE = dict(fx=bins(-13.84), px=0x000000, ax=127, fy=bins(-13.84), py=0x400000, ay=127, noise=1,
                  seed=0x5EED5EED, sets=3000, bin1=-14, acq1_set=1000, avg_depth=8)
 
+# The pilot steps by 22 bins, and the tracker follows it to the alias 32 bins away. Without noise the
+# lock on the alias holds until the second acquisition.
+ALIAS_STEP = dict(fx=bins(-52.09), fx2=bins(-30.09), px=0x2B0000, ax=50, fy=bins(200.3), py=0x610000, ay=10,
+                  noise=0, seed=0x3C6EF372, sets=3000, bin1=-52, acq1_set=1000, avg_depth=0, lock_tol=0x020000,
+                  step_after=1000, acq2_after=6000, bin2=-30)
+
+# The pilot is absent for 30,000 sets, with zero samples, and returns 19 bins lower. Where the return
+# falls decides whether the tracker locks on the alias, and step_after puts it, in the bench with the
+# default seed, at a place where it does.
+ALIAS_ABSENT = dict(fx=bins(307.9), fx2=bins(288.9), px=0x4D0000, ax=50, noise=0, seed=0x6A09E667, sets=3000,
+                    bin1=308, acq1_set=1000, avg_depth=0, step_after=1010, absent=30000, acq2_after=33000, bin2=289)
+
 # Exact ties between the X and the Y tone, at multiples of 512 bins without noise. Every set then
 # holds the same four samples, so a frame does not depend on the set at which its capture begins.
 TIES = [
@@ -480,6 +557,9 @@ def main():
     phase, freq = worst_without(reacq, runs, reacq["settle"], reseed_correction=False)
     print("  without the re-seed correction: phase error %d (%.3f turn), frequency error %.2f bins"
           % (phase, phase / 2 ** 24, freq / fm.BIN_STEP))
+
+    alias_case("alias_step", dict(DEFAULTS, **ALIAS_STEP))
+    alias_case("alias_absent", dict(DEFAULTS, **ALIAS_ABSENT))
 
     fullscale, runs = tolerance_case("fullscale", dict(DEFAULTS, **FULLSCALE))
     cos, sin = fm.twiddle_table()

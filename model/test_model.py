@@ -64,6 +64,17 @@ def test_tone_generator():
     assert np.all(np.abs(step - 5 / 2048) < 0.01)
 
 
+def test_absent_pilot():
+    case = dict(gen_cases.DEFAULTS, **gen_cases.ALIAS_ABSENT)
+    case["absent"] = 300
+    absent = fm.Stimulus(case, 1200, step_set=500)
+    present = fm.Stimulus(dict(case, absent=0), 1200, step_set=500)
+    assert not absent.raw[500:800, :, 0:2].any()
+    assert np.array_equal(absent.raw[:500], present.raw[:500])
+    assert np.array_equal(absent.raw[800:], present.raw[800:])
+    assert absent.raw[800, :, 0:2].any() and present.raw[500:800, :, 0:2].any()
+
+
 def test_gap_pattern():
     valid = fm.gap_valid(3000, (80 << 24) | (1000 << 12) | 37)
     assert not valid[36] and valid[35] and valid[37]
@@ -311,6 +322,18 @@ def test_reset_window_example_and_rotation():
                 assert np.array_equal(lanes[:, pair], i) and np.array_equal(lanes[:, pair + 1], q), s
 
 
+def test_reseed_leaves_an_alias():
+    case = dict(gen_cases.DEFAULTS, **gen_cases.ALIAS_STEP)
+    timing = gen_cases.TIMINGS[-1]
+    stimulus, result, events = gen_cases.simulate(case, timing)
+    _, carried, _ = gen_cases.simulate(case, timing, stimulus, carry_within_bin=False)
+    before = events["tc2"] - 64
+    truth = stimulus.true_freq(events["end"])
+    assert result.lock[before] and abs(fm.wrap24(result.freq[before] - truth[before]) + 32 * fm.BIN_STEP) < 256
+    assert np.abs(fm.wrap24(result.freq - truth))[-1000:].max() < fm.BIN_STEP // 8
+    assert np.abs(fm.wrap24(carried.freq - truth))[-1000:].min() > 31 * fm.BIN_STEP
+
+
 def test_mixer_phase_term_matters():
     case = dict(gen_cases.DEFAULTS, **gen_cases.WORKLOAD)
     stimulus = fm.Stimulus(case, 3000)
@@ -341,11 +364,13 @@ def test_expected_files_match_model():
 
 
 def test_tolerance_files():
-    for name in ("workload", "offsets_p3", "offsets_m501", "reacq", "fullscale"):
+    for name in ("workload", "offsets_p3", "offsets_m501", "reacq", "alias_step", "alias_absent", "fullscale"):
         case = read_case(name)
         assert 0 < case["phase_tol"] < 2 ** 24 // 64, name
         assert case["freq_tol"] < fm.BIN_STEP // 4, name
-    assert read_case("reacq")["settle"] > 0
+    assert 0 < read_case("reacq")["settle"] < gen_cases.NONE
+    assert read_case("alias_step")["settle"] == read_case("alias_absent")["settle"] == gen_cases.NONE
+    assert read_case("alias_absent")["absent"] == 30000
 
 
 def test_half_bin_needs_sample_zero():

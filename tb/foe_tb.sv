@@ -30,6 +30,11 @@ module foe_tb;
   localparam int ALLOW_ERROR = 4;
   localparam int ALLOW_RESET = 8;
 
+  localparam int MEET_READ = 0;
+  localparam int MEET_ESTIMATE_READ = 1;
+  localparam int MEET_START = 2;
+  localparam int MEET_TWIDDLE = 3;
+
   localparam logic [31:0] ID_VALUE = 32'h0046_4F45;
   localparam int DELAY_RESET = 50;
   localparam int FIRST_LOAD_SET = 15 - 22;
@@ -66,7 +71,8 @@ module foe_tb;
   localparam int P_BIN2 = 21;
   localparam int P_SETTLE = 22;
   localparam int P_FREQ_TOL = 23;
-  localparam int P_COUNT = 24;
+  localparam int P_ABSENT = 24;
+  localparam int P_COUNT = 25;
 
   // Ports of the design
   // Clocks and resets start low in their declarations. A simulator that
@@ -255,13 +261,18 @@ module foe_tb;
   bit pkt_presented [0:SLOTS-1];
   int pkt_present_cyc [0:SLOTS-1];
   bit pkt_may_reset [0:SLOTS-1];
+  bit pkt_in_window [0:SLOTS-1];
   bit pkt_done [0:SLOTS-1];
   bit pkt_lost [0:SLOTS-1];
   int pkt_status [0:SLOTS-1];
   logic [31:0] pkt_word0 [0:SLOTS-1];
   logic [31:0] pkt_word1 [0:SLOTS-1];
+  logic [31:0] pkt_header [0:SLOTS-1];
   int pkt_reply_cyc [0:SLOTS-1];
   int pkt_delay_value [0:SLOTS-1];
+
+  int meet_q [$];
+  int meet_window_count;
 
   bit rx_active;
   logic [31:0] rx_header;
@@ -367,6 +378,8 @@ module foe_tb;
     fx = (set >= gen_step_set) ? param[P_FX2][23:0] : param[P_FX][23:0];
     fy = param[P_FY][23:0];
     amp_x = int'(param[P_AX][7:0]);
+    if (set >= gen_step_set && set < gen_step_set + int'(param[P_ABSENT][31:0]))
+      amp_x = 0;
     amp_y = int'(param[P_AY][7:0]);
     tone = gen_px;
     freq_true = fx;
@@ -797,7 +810,9 @@ module foe_tb;
         if (dsp_rst_active)
           pkt_may_reset[pid % SLOTS] = 1'b1;
       end
-      if (tx_last_q.pop_front() && pkt_delay_value[pid % SLOTS] > 0) begin
+      if (dsp_rst_active)
+        pkt_in_window[pid % SLOTS] = 1'b1;
+      if (tx_last_q.pop_front() && pkt_delay_value[pid % SLOTS] > 0 && !pkt_done[pid % SLOTS]) begin
         delay_blank_from = cyc;
         delay_blank_to = NEVER;
         delay_low_from = NEVER;
@@ -885,6 +900,10 @@ module foe_tb;
     allowed = pkt_allowed[slot];
     if (pkt_may_reset[slot])
       allowed = allowed | ALLOW_RESET;
+    // A request with a word taken after rst_dsp_n falls is ended by the reset. Only a header that
+    // the parser refuses by itself may be answered ERROR before the reset reaches it.
+    if (pkt_in_window[slot])
+      allowed = (allowed & ALLOW_ERROR) | ALLOW_RESET;
     if (int'(rx_header[30:28]) != pkt_op[slot] || int'(rx_header[15:0]) != pkt_addr[slot])
       report($sformatf("reply %h out of order: request opcode %0d address %h was due", rx_header, pkt_op[slot],
                        pkt_addr[slot]));
@@ -898,6 +917,7 @@ module foe_tb;
         report("estimate reply words with bits 31:24 set");
     end
     pkt_status[slot] = status;
+    pkt_header[slot] = rx_header;
     pkt_word0[slot] = rx_payload[0];
     pkt_word1[slot] = rx_payload[1];
     pkt_reply_cyc[slot] = cfg_cyc;
@@ -908,6 +928,8 @@ module foe_tb;
       delay_low_from = cyc;
       delay_low_to = delay_blank_from + 70;
       delay_blank_to = cyc + 74;
+    end else if (pkt_delay_value[slot] > 0) begin
+      delay_blank_from = NEVER;
     end
   endfunction
 
@@ -941,11 +963,13 @@ module foe_tb;
     pkt_presented[slot] = 1'b0;
     pkt_present_cyc[slot] = 0;
     pkt_may_reset[slot] = 1'b0;
+    pkt_in_window[slot] = 1'b0;
     pkt_done[slot] = 1'b0;
     pkt_lost[slot] = !expect_reply;
     pkt_status[slot] = -1;
     pkt_word0[slot] = 32'd0;
     pkt_word1[slot] = 32'd0;
+    pkt_header[slot] = 32'd0;
     pkt_delay_value[slot] = 0;
     foreach (stage_q[i]) begin
       tx_word_q.push_back(stage_q[i]);
@@ -1206,9 +1230,11 @@ module foe_tb;
   task automatic play_case(output int end_set);
     int done_set;
     int step_at;
+    bit rearm;
     write_case_registers();
     tol_enabled = param[P_PHASE_TOL][31:0] != 0;
-    settle_sets = int'(param[P_SETTLE][31:0]);
+    rearm = param[P_SETTLE][31:0] == 32'hFFFF_FFFF;
+    settle_sets = rearm ? NEVER : int'(param[P_SETTLE][31:0]);
     settle_from = NEVER;
     wait_until_set(int'(param[P_ACQ1_SET][31:0]));
     acquire(int'(param[P_AVG_DEPTH][7:0]), int'(param[P_BIN1][31:0]), done_set);
@@ -1220,6 +1246,14 @@ module foe_tb;
       settle_from = settle_start(step_at);
       wait_until_set(step_at + int'(param[P_ACQ2_AFTER][31:0]));
       acquire(int'(param[P_AVG_DEPTH][7:0]), int'(param[P_BIN2][31:0]), done_set);
+
+      // After a step that the tracker follows to an alias, the checks pause until the second
+      // acquisition is seen done and then arm again on a new run of 128 locked sets
+      if (rearm) begin
+        settle_from = NEVER;
+        tol_armed = 1'b0;
+        lock_run = 0;
+      end
     end
     end_set = done_set + int'(param[P_SETS][31:0]);
   endtask
@@ -1436,6 +1470,24 @@ module foe_tb;
     dsp_reset_into_case("offsets_m501");
     play_case(end_set);
     finish_case(end_set);
+  endtask
+
+  // reacq: a drift followed and re-acquired, then two pilot moves of more than 16 bins, each
+  // after a clk_dsp reset
+  task automatic run_reacq();
+    string cases [2];
+    int end_set;
+    cases = '{"alias_step", "alias_absent"};
+    start_run("reacq");
+    twiddle_load_all();
+    play_case(end_set);
+    check_estimate();
+    finish_case(end_set);
+    foreach (cases[i]) begin
+      dsp_reset_into_case(cases[i]);
+      play_case(end_set);
+      finish_case(end_set);
+    end
   endtask
 
   task automatic run_single_case(input string case_name);
@@ -1769,6 +1821,140 @@ module foe_tb;
     check_read(REG_ID, ID_VALUE);
   endtask
 
+  // Requests of one kind for the resets at the parser's input
+  function automatic void post_meeting(int kind);
+    case (kind)
+      MEET_READ: meet_q.push_back(post_read(REG_DELAY, ALLOW_OK));
+      MEET_ESTIMATE_READ: begin
+        meet_q.push_back(post_packet_estimate(ALLOW_RESET));
+        meet_q.push_back(post_read(REG_DELAY, ALLOW_OK));
+      end
+      MEET_START: meet_q.push_back(post_write(REG_CTRL, 1, ALLOW_OK));
+      default: begin
+        stage_q.push_back(header(OP_TWIDDLE, 512, 0));
+        for (int i = 0; i < 512; i++)
+          stage_q.push_back(32'd0);
+        meet_q.push_back(post_packet(OP_TWIDDLE, 0, ALLOW_OK, 1'b1));
+      end
+    endcase
+  endfunction
+
+  // Edge 0 is the last clk_cfg edge before the fall, which comes 4.1 ns before edge 2. A request
+  // with a word taken after the fall must be answered RESET, as must the estimate read that is in
+  // flight at the fall. A read taken after the reset gives DELAY's reset value.
+  task automatic reset_meets_request(input int kind, input int first);
+    string names [4];
+    string replies;
+    int slot;
+    real start;
+    logic [31:0] expected;
+    names = '{"a read of DELAY", "an estimate read and a read of DELAY", "a start", "a twiddle load of 512 zero words"};
+    tx_idle_pct = 0;
+    ready_mode = 0;
+    wait_idle();
+    meet_q.delete();
+
+    @(negedge clk_cfg);
+    #0.1;
+    if (first == 0)
+      post_meeting(kind);
+    @(negedge clk_cfg);
+    #0.1;
+    if (first == 1)
+      post_meeting(kind);
+    #(CFG_PERIOD_NS - 0.45);
+    assert_dsp_reset();
+    start = dsp_assert_ns;
+    if (first >= 2) begin
+      repeat (first - 1) @(negedge clk_cfg);
+      #0.1;
+      post_meeting(kind);
+    end
+    #(RESET_NS - ($realtime - start));
+    fork
+      release_dsp_reset();
+    join_none
+    while (dsp_release_req)
+      @(posedge clk_dsp);
+    reset_register_model();
+    wait_idle();
+    repeat (50) @(negedge clk_cfg);
+
+    replies = "";
+    foreach (meet_q[i]) begin
+      slot = meet_q[i] % SLOTS;
+      expected = {1'b1, 3'(pkt_op[slot]), 4'(ST_OK), 8'd0, 16'(pkt_addr[slot])};
+      if (pkt_in_window[slot] || pkt_allowed[slot] == ALLOW_RESET)
+        expected[27:24] = 4'(ST_RESET);
+      if (pkt_in_window[slot])
+        meet_window_count++;
+      replies = {replies, $sformatf(" %h", pkt_header[slot])};
+      if (pkt_done[slot] && pkt_header[slot] != expected)
+        report($sformatf("rst_dsp_n meets %s at clk_cfg edge %0d after its fall: reply %h, expected %h", names[kind],
+                         first, pkt_header[slot], expected));
+      if (pkt_done[slot] && pkt_status[slot] == ST_OK && pkt_op[slot] == OP_READ) begin
+        replies = {replies, $sformatf(" %h", pkt_word0[slot])};
+        if (pkt_word0[slot] != DELAY_RESET)
+          report($sformatf("read of DELAY after rst_dsp_n gives %h", pkt_word0[slot]));
+      end
+    end
+    $display("rst_dsp_n meets %s at clk_cfg edge %0d after its fall: replies%s", names[kind], first, replies);
+    if (kind == MEET_START)
+      check_read(REG_ACQ_STATUS, 0);
+  endtask
+
+  // A write whose header waits behind an ERROR reply under back-pressure, its payload word offered
+  // and not taken. The reply is sent after the reset, the write is answered RESET, and the payload
+  // word is dropped as a word outside a packet.
+  task automatic reset_behind_held_reply();
+    int error_pid;
+    int write_pid;
+    int stop;
+    tx_idle_pct = 0;
+    ready_mode = 0;
+    wait_idle();
+    ready_mode = 2;
+    error_pid = post_write(32'h1234, 5, ALLOW_ERROR);
+    write_pid = post_write(REG_DELAY, 20, ALLOW_RESET);
+    stop = cfg_cyc + 400;
+    while (!(out_presented && pkt_started[write_pid % SLOTS]) && cfg_cyc < stop)
+      @(negedge clk_cfg);
+    repeat (4) @(negedge clk_cfg);
+    if (!out_presented || !pkt_started[write_pid % SLOTS] || tx_word_q.size() != 1)
+      report("the write's header was not taken behind the waiting ERROR reply with its payload left");
+
+    wait_sets(30);
+    pulse_resets(1'b1, 1'b0);
+    wait_sets(200);
+    ready_mode = 0;
+    wait_reply(error_pid);
+    wait_reply(write_pid);
+    wait_idle();
+    repeat (50) @(negedge clk_cfg);
+    if (pkt_done[error_pid % SLOTS] && pkt_header[error_pid % SLOTS] != 32'h9200_1234)
+      report($sformatf("waiting reply across rst_dsp_n is %h, expected 92001234", pkt_header[error_pid % SLOTS]));
+    if (pkt_done[write_pid % SLOTS] && pkt_header[write_pid % SLOTS] != 32'h9300_0005)
+      report($sformatf("write held behind the reply is answered %h, expected 93000005", pkt_header[write_pid % SLOTS]));
+    $display("rst_dsp_n meets a write held behind a waiting reply: replies %h %h", pkt_header[error_pid % SLOTS],
+             pkt_header[write_pid % SLOTS]);
+    check_read(REG_DELAY, DELAY_RESET);
+  endtask
+
+  // Requests at the parser's input when rst_dsp_n falls
+  task automatic reset_at_parser_input();
+    meet_window_count = 0;
+    for (int first = 1; first <= 3; first++)
+      reset_meets_request(MEET_READ, first);
+    reset_meets_request(MEET_ESTIMATE_READ, 0);
+    reset_meets_request(MEET_START, 2);
+    reset_meets_request(MEET_TWIDDLE, 2);
+    if (meet_window_count == 0)
+      report("no request word was taken after a fall of rst_dsp_n");
+    reset_behind_held_reply();
+    tx_idle_pct = 20;
+    ready_mode = 1;
+  endtask
+
   // rst_cfg_n right after a DELAY write, with the write as the first and as
   // the second transfer since the last reset. A clk_dsp side that is not held
   // in reset would see the request toggle fall and run the write again, which
@@ -1800,6 +1986,9 @@ module foe_tb;
     reset_during_twiddle_load(1'b1, 1'b0);
     check_registers(0);
     twiddle_load_all();
+
+    // The zero twiddles of the load taken in the window would move the final peak to bin 0
+    reset_at_parser_input();
 
     // Reset in the middle of a transform, then a clean acquisition
     acq_started_since_reset = 1'b1;
@@ -1895,7 +2084,7 @@ module foe_tb;
       "track": run_exact("track");
       "gaps": run_exact("gaps");
       "offsets": run_offsets();
-      "reacq": run_single_case("reacq");
+      "reacq": run_reacq();
       "fullscale": run_single_case("fullscale");
       "delay": run_delay();
       "framing": run_framing();
@@ -1915,7 +2104,8 @@ module foe_tb;
     case (name)
       "fullscale": limit_us = 500.0;
       "acquire": limit_us = 400.0;
-      "offsets", "reacq", "reset_dsp": limit_us = 200.0;
+      "reacq": limit_us = 300.0;
+      "offsets", "reset_dsp": limit_us = 200.0;
       "workload", "reset_both": limit_us = 120.0;
       default: limit_us = 80.0;
     endcase
