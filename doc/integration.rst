@@ -6,9 +6,9 @@ M8, M9 and their vias removed. It sits between the equalizer on its west side
 and the output stages on its east side, and the transmit symbol bus from the
 framer to the transmit filters passes through it from north to south. These
 notes give what the chip team needs to place, connect, time and bring it up.
-Figures come from run 15, the release run of release 1.1 (``runs/``), unless a row names
-another source. Every figure that involves the SRAMs rests on their
-typical-only views and is an estimate.
+Figures come from run 89, the release run of release 1.2
+(``runs/89_release.rst``), unless a row names another source. Every figure
+that involves the SRAMs rests on their typical-only views and is an estimate.
 
 Outline
 -------
@@ -86,15 +86,15 @@ each one at the same x on both the north and the south edge. Inside the block
 the straps are joined to M5 straps at a 2.208 um pitch by M6 ties, the first
 of them within 1.6 um of each edge.
 
-At the workload the block draws about 85 mA from each rail at SS with the
+At the workload the block draws about 86 mA from each rail at SS with the
 SRAMs' Liberty power (the sign-off count), about 32 mA through the north edge
-and 53 mA through the south edge, where the delay line's register files
+and 54 mA through the south edge, where the delay line's register files
 stand. With the specification's SRAM powers it is 90 mA, 41 mA north and
 48 mA south. The split is an estimate that shares each cell's current between
 the edges in proportion to its distance from them (``scripts/power_split.py``).
 
 The block's static IR drop is held within 3% of each rail (18.9 mV at
-0.63 V, SS), measured from those edge points with ideal supplies there: 2.40% on VDD and
+0.63 V, SS), measured from those edge points with ideal supplies there: 2.41% on VDD and
 2.31% on VSS in the sign-off count, and 2.46% and 2.33% with the specification's
 SRAM powers (``make ir-drop``). In a hierarchy the limit is
 shared between the levels, since their drops add, so the drop of the chip
@@ -116,14 +116,14 @@ clock port, is:
 ===============  ==========  ==========  ==========
 Clock            SS          TT          FF
 ===============  ==========  ==========  ==========
-``clk_dsp``      300.6 ps    226.2 ps    185.8 ps
-``clk_cfg``      113.3 ps    83.8 ps     68.0 ps
+``clk_dsp``      301.3 ps    227.5 ps    187.7 ps
+``clk_cfg``      115.3 ps    85.9 ps     70.1 ps
 ===============  ==========  ==========  ==========
 
 At SS the ``clk_dsp`` registers and SRAMs are reached between 261 and
 406 ps after the port (``make metrics``). The 18 acquisition SRAMs sit behind clock
 gates of their own and are clocked one gate delay after their registers. The
-clock-pin slew is at most 42.2 ps at TT, against a limit of 60 ps.
+clock-pin slew is at most 58.8 ps at TT, against a limit of 60 ps.
 
 The two clocks are asynchronous and need no phase relation. The block crosses
 between them only through its own handshake and synchronizers, and its
@@ -162,30 +162,30 @@ table gives the worst port of each group at SS. *Model* and *Block* are
 without OCV, *With OCV* has the sign-off derates, and *Margin* is what is
 left against the budget, counted from the mean clock arrival.
 
-Values in ps, at SS (run 15, ``make view-check``):
+Values in ps, at SS (run 89, ``make view-check``):
 
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
 Ports              Check            Model  Block  Difference  With OCV  Budget  Margin  Worst port
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-``din_*``          setup            -27.6  -27.6         0.0      -4.8   425.0   228.2  ``din_data[108]``
-``din_*``          hold             128.0  128.0         0.0     148.7     0.0   108.1  ``din_valid``
-``txb_in_*``       setup             34.5   34.5         0.0      62.7   470.0   115.7  ``txb_in_data[9]``
-``txb_in_*``       hold             175.7  175.7         0.0     195.2     0.0    61.5  ``txb_in_data[230]``
-``cfg_in_*``       setup            277.9  277.9         0.0     299.3  1000.0  1032.9  ``cfg_in_valid``
-``cfg_in_*``       hold             -12.9  -12.9         0.0      -2.5     0.0    87.3  ``cfg_in_valid``
-``cfg_out_ready``  setup            279.3  279.3         0.0     301.3  1000.0  1030.9  ``cfg_out_ready``
-``cfg_out_ready``  hold             -28.7  -28.7         0.0     -17.6     0.0   102.4  ``cfg_out_ready``
-``scan_*``         setup             67.3   67.3         0.0      79.2   470.6   186.8  ``scan_in[5]``
-``scan_*``         hold             122.2  122.2         0.0     143.6     0.0   100.5  ``scan_in[9]``
-``dout_*``         clock-to-output  498.4  498.6        -0.3     523.6   375.0   279.4  ``dout_lock``
-``txb_out_*``      clock-to-output  601.6  602.8        -3.1     633.0   470.0    75.0  ``txb_out_data[34]``
-``cfg_out_*``      clock-to-output  318.1  318.3        -0.6     334.2  1000.0  1183.6  ``cfg_out_valid``
-``cfg_in_ready``   clock-to-output  392.8  393.1        -0.3     412.8  1000.0  1105.0  ``cfg_in_ready``
-``scan_out``       clock-to-output  496.5  496.8        -0.4     521.6   470.6   185.8  ``scan_out[7]``
+``din_*``          setup              7.6    7.6         0.0      32.9   425.0   187.4  ``din_data[45]``
+``din_*``          hold             124.9  124.9         0.0     145.6     0.0   114.3  ``din_valid``
+``txb_in_*``       setup             -3.6   -3.6         0.0      20.8   470.0   154.5  ``txb_in_data[220]``
+``txb_in_*``       hold             208.1  208.1         0.0     225.6     0.0    34.3  ``txb_in_data[242]``
+``cfg_in_*``       setup            337.6  337.6         0.0     362.6  1000.0   968.0  ``cfg_in_valid``
+``cfg_in_*``       hold             -21.1  -21.1         0.0     -10.6     0.0    97.0  ``cfg_in_data[7]``
+``cfg_out_ready``  setup            355.8  355.8         0.0     381.9  1000.0   948.7  ``cfg_out_ready``
+``cfg_out_ready``  hold              -2.7   -2.7         0.0       7.7     0.0    78.6  ``cfg_out_ready``
+``scan_*``         setup             63.9   63.9         0.0      75.5   470.6   180.7  ``scan_in[0]``
+``scan_*``         hold             125.7  125.7         0.0     148.6     0.0    99.6  ``scan_in[9]``
+``dout_*``         clock-to-output  547.7  547.9        -0.3     575.3   375.0   230.9  ``dout_lock``
+``txb_out_*``      clock-to-output  575.7  577.2        -2.8     606.0   470.0   105.1  ``txb_out_data[42]``
+``cfg_out_*``      clock-to-output  262.9  263.1        -0.6     276.3  1000.0  1243.1  ``cfg_out_valid``
+``cfg_in_ready``   clock-to-output  400.2  400.5        -0.3     420.5  1000.0  1098.8  ``cfg_in_ready``
+``scan_out``       clock-to-output  514.2  514.4        -0.3     540.2   470.6   170.4  ``scan_out[8]``
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
 
 The setup and hold arcs agree exactly, and clock to output agrees within
-3.1 ps at SS, 2.8 ps at TT and 3.1 ps at FF. The models carry no OCV, so the
+2.8 ps at SS, 2.5 ps at TT and 2.2 ps at FF. The models carry no OCV, so the
 chip applies its own derates to them. Each output has one clock-to-output
 arc, the latest, so a hold check at the chip against the model is
 optimistic. On the views of run 10 the earliest output of a group came up to
@@ -227,31 +227,30 @@ chains can invert, because the kit's scan flop has only an inverted output,
 so the test program must expect the data inverted once for each flop along a
 chain.
 
-===========  ===========  =======  ==============
-Chains       Clock        Flops    Data out
-===========  ===========  =======  ==============
-0, 2, 4, 6   ``clk_dsp``  904      as shifted in
-1, 3, 5, 7   ``clk_dsp``  905      inverted
-8            ``clk_dsp``  905      inverted
-9            ``clk_cfg``  273      inverted
-===========  ===========  =======  ==============
+================  ===========  =======  ==============
+Chains            Clock        Flops    Data out
+================  ===========  =======  ==============
+0, 3, 6           ``clk_dsp``  906      as shifted in
+1, 2, 4, 5, 7, 8  ``clk_dsp``  907      inverted
+9                 ``clk_cfg``  274      as shifted in
+================  ===========  =======  ==============
 
 Shift runs both clocks at 100 MHz with ``scan_en`` high. ``scan_en``
 also opens the acquisition clock gate and every SRAM's clock gate. In functional mode ``scan_en`` must be
-held at 0. The 8,414 flops shift out in 905 cycles (``make scan-shift``).
+held at 0. The 8,434 flops shift out in 907 cycles (``make scan-shift``).
 
 Power
 -----
 
 At the workload (every unit busy, an acquisition running) the block takes
-53.8 mW at SS in the sign-off count, with each SRAM at its Liberty power
-(19.6 mW for the 20 SRAMs, 11.9 mW of it in the two delay-line register
-files), and 56.4 mW with the specification's SRAM powers (22.2 mW). Both are
+54.0 mW at SS in the sign-off count, with each SRAM at its Liberty power
+(19.5 mW for the 20 SRAMs, 11.8 mW of it in the two delay-line register
+files), and 56.6 mW with the specification's SRAM powers (22.2 mW). Both are
 estimates, because the SRAM views are typical only. Each acquisition SRAM is
 clocked only in the cycles in which it is read or written, so its power
 follows the acquisition schedule. Release 1.0 took 88.7 mW in the sign-off
 count. The clock trees, clock gates and register clock pins take about
-15.5 mW of the logic's 34 mW.
+15.6 mW of the logic's 34 mW.
 
 Views
 -----

@@ -6,7 +6,7 @@ a SPEF for each of SS, TT and FF, the LEF abstract, the netlists, and one SDC fo
 ``make view-check`` reads them back as the chip team will, each in a fresh OpenROAD session, and
 holds them against the block itself. It fails when a view does not read, when the model and the
 block differ by more than 5 ps at a port, or when a port budget is exceeded. The figures below
-come from run 15, the release run of release 1.1 (``runs/15_release.rst``).
+come from run 89, the release run of release 1.2 (``runs/89_release.rst``).
 
 Constraints
 -----------
@@ -24,8 +24,8 @@ endpoints with the count of the session that wrote the file.
 =====  ===============  ============  ==============  ===========  =========  ======
 Mode   Setup, written   Setup, read   Hold, written   Hold, read   Unmatched  Result
 =====  ===============  ============  ==============  ===========  =========  ======
-func   18,490           18,490        18,484          18,484       0          pass
-shift  10,901           10,901        10,895          10,895       0          pass
+func   18,530           18,530        18,524          18,524       0          pass
+shift  10,965           10,965        10,959          10,959       0          pass
 =====  ===============  ============  ==============  ===========  =========  ======
 
 Timing model
@@ -52,73 +52,73 @@ because ``scan_en`` is held at 0 in the functional mode and has no arc.
 
 The setup and hold arcs are single values and agree exactly. The clock-to-output arcs are load
 tables built from the last driver, which leave out the wire from the driver to the pin. They
-differ from the block by 3.1 ps at most (run 15), so the 5 ps limit still catches a changed arc.
+differ from the block by 2.8 ps at most (run 89), so the 5 ps limit still catches a changed arc.
 
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
 Ports              Check            Model  Block  Difference  With OCV  Budget  Margin  Worst port
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-``din_*``          setup            -27.6  -27.6         0.0      -4.8   425.0   228.2  ``din_data[108]``
-``din_*``          hold             128.0  128.0         0.0     148.7     0.0   108.1  ``din_valid``
-``txb_in_*``       setup             34.5   34.5         0.0      62.7   470.0   115.7  ``txb_in_data[9]``
-``txb_in_*``       hold             175.7  175.7         0.0     195.2     0.0    61.5  ``txb_in_data[230]``
-``cfg_in_*``       setup            277.9  277.9         0.0     299.3  1000.0  1032.9  ``cfg_in_valid``
-``cfg_in_*``       hold             -12.9  -12.9         0.0      -2.5     0.0    87.3  ``cfg_in_valid``
-``cfg_out_ready``  setup            279.3  279.3         0.0     301.3  1000.0  1030.9  ``cfg_out_ready``
-``cfg_out_ready``  hold             -28.7  -28.7         0.0     -17.6     0.0   102.4  ``cfg_out_ready``
-``scan_*``         setup             67.3   67.3         0.0      79.2   470.6   186.8  ``scan_in[5]``
-``scan_*``         hold             122.2  122.2         0.0     143.6     0.0   100.5  ``scan_in[9]``
-``dout_*``         clock-to-output  498.4  498.6        -0.3     523.6   375.0   279.4  ``dout_lock``
-``txb_out_*``      clock-to-output  601.6  602.8        -3.1     633.0   470.0    75.0  ``txb_out_data[34]``
-``cfg_out_*``      clock-to-output  318.1  318.3        -0.6     334.2  1000.0  1183.6  ``cfg_out_valid``
-``cfg_in_ready``   clock-to-output  392.8  393.1        -0.3     412.8  1000.0  1105.0  ``cfg_in_ready``
-``scan_out``       clock-to-output  496.5  496.8        -0.4     521.6   470.6   185.8  ``scan_out[7]``
+``din_*``          setup              7.6    7.6         0.0      32.9   425.0   187.4  ``din_data[45]``
+``din_*``          hold             124.9  124.9         0.0     145.6     0.0   114.3  ``din_valid``
+``txb_in_*``       setup             -3.6   -3.6         0.0      20.8   470.0   154.5  ``txb_in_data[220]``
+``txb_in_*``       hold             208.1  208.1         0.0     225.6     0.0    34.3  ``txb_in_data[242]``
+``cfg_in_*``       setup            337.6  337.6         0.0     362.6  1000.0   968.0  ``cfg_in_valid``
+``cfg_in_*``       hold             -21.1  -21.1         0.0     -10.6     0.0    97.0  ``cfg_in_data[7]``
+``cfg_out_ready``  setup            355.8  355.8         0.0     381.9  1000.0   948.7  ``cfg_out_ready``
+``cfg_out_ready``  hold              -2.7   -2.7         0.0       7.7     0.0    78.6  ``cfg_out_ready``
+``scan_*``         setup             63.9   63.9         0.0      75.5   470.6   180.7  ``scan_in[0]``
+``scan_*``         hold             125.7  125.7         0.0     148.6     0.0    99.6  ``scan_in[9]``
+``dout_*``         clock-to-output  547.7  547.9        -0.3     575.3   375.0   230.9  ``dout_lock``
+``txb_out_*``      clock-to-output  575.7  577.2        -2.8     606.0   470.0   105.1  ``txb_out_data[42]``
+``cfg_out_*``      clock-to-output  262.9  263.1        -0.6     276.3  1000.0  1243.1  ``cfg_out_valid``
+``cfg_in_ready``   clock-to-output  400.2  400.5        -0.3     420.5  1000.0  1098.8  ``cfg_in_ready``
+``scan_out``       clock-to-output  514.2  514.4        -0.3     540.2   470.6   170.4  ``scan_out[8]``
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
 
-Corner SS, mean clock arrival 264.8 ps on ``clk_dsp`` and 92.8 ps on ``clk_cfg``.
-
-=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-Ports              Check            Model  Block  Difference  With OCV  Budget  Margin  Worst port
-=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-``din_*``          setup            -45.9  -45.9         0.0     -29.6   425.0   311.2  ``din_data[108]``
-``din_*``          hold             114.3  114.3         0.0     129.4     0.0    69.1  ``din_valid``
-``txb_in_*``       setup             -8.9   -8.9         0.0      11.7   470.0   224.9  ``txb_in_data[9]``
-``txb_in_*``       hold             132.1  132.1         0.0     146.6     0.0    51.9  ``txb_in_data[28]``
-``cfg_in_*``       setup            184.5  184.5         0.0     199.8  1000.0  1152.6  ``cfg_in_valid``
-``cfg_in_*``       hold              -0.2   -0.2         0.0       7.5     0.0    57.0  ``cfg_in_valid``
-``cfg_out_ready``  setup            196.5  196.5         0.0     212.7  1000.0  1139.7  ``cfg_out_ready``
-``cfg_out_ready``  hold             -12.8  -12.8         0.0      -4.5     0.0    69.1  ``cfg_out_ready``
-``scan_*``         setup             52.2   52.2         0.0      61.6   470.6   272.8  ``scan_in[5]``
-``scan_*``         hold             115.0  115.0         0.0     131.4     0.0    67.2  ``scan_in[6]``
-``dout_*``         clock-to-output  365.4  365.7        -0.3     383.9   375.0   360.8  ``dout_lock``
-``txb_out_*``      clock-to-output  439.6  440.7        -2.8     462.8   470.0   187.0  ``txb_out_data[34]``
-``cfg_out_*``      clock-to-output  229.0  229.2        -0.6     240.7  1000.0  1256.9  ``cfg_out_valid``
-``cfg_in_ready``   clock-to-output  286.0  286.3        -0.3     300.6  1000.0  1197.0  ``cfg_in_ready``
-``scan_out``       clock-to-output  366.8  367.0        -0.4     385.4   470.6   263.8  ``scan_out[7]``
-=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-
-Corner TT, mean clock arrival 206.5 ps on ``clk_dsp`` and 72.6 ps on ``clk_cfg``.
+Corner SS, mean clock arrival 268.0 ps on ``clk_dsp`` and 94.3 ps on ``clk_cfg``.
 
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
 Ports              Check            Model  Block  Difference  With OCV  Budget  Margin  Worst port
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
-``din_*``          setup            -53.7  -53.7         0.0     -40.8   425.0   355.2  ``din_data[108]``
-``din_*``          hold             105.7  105.7         0.0     117.7     0.0    48.0  ``din_data[91]``
-``txb_in_*``       setup            -34.0  -34.0         0.0     -17.6   470.0   287.1  ``txb_in_data[9]``
-``txb_in_*``       hold             118.2  118.2         0.0     130.2     0.0    35.6  ``txb_in_data[28]``
-``cfg_in_*``       setup            134.0  134.0         0.0     145.9  1000.0  1218.1  ``cfg_in_valid``
-``cfg_in_*``       hold              10.0   10.0         0.0      16.3     0.0    36.8  ``cfg_in_data[10]``
-``cfg_out_ready``  setup            154.7  154.7         0.0     167.7  1000.0  1196.2  ``cfg_out_ready``
-``cfg_out_ready``  hold              -6.8   -6.8         0.0       0.0     0.0    53.1  ``cfg_out_ready``
-``scan_*``         setup             41.9   41.9         0.0      49.7   470.6   320.0  ``scan_in[3]``
-``scan_*``         hold             110.0  110.0         0.0     123.1     0.0    42.7  ``scan_in[6]``
-``dout_*``         clock-to-output  291.6  291.8        -0.3     306.4   375.0   405.6  ``dout_lock``
-``txb_out_*``      clock-to-output  345.3  346.6        -3.1     363.9   470.0   253.1  ``txb_out_data[34]``
-``cfg_out_*``      clock-to-output  178.8  179.0        -0.6     188.0  1000.0  1298.1  ``cfg_out_valid``
-``cfg_in_ready``   clock-to-output  224.1  224.4        -0.3     235.7  1000.0  1250.4  ``cfg_in_ready``
-``scan_out``       clock-to-output  294.7  294.9        -0.3     309.7   470.6   306.7  ``scan_out[7]``
+``din_*``          setup            -24.3  -24.3         0.0      -6.3   425.0   285.1  ``din_data[45]``
+``din_*``          hold             112.1  112.1         0.0     127.5     0.0    74.0  ``din_valid``
+``txb_in_*``       setup            -28.4  -28.4         0.0     -10.4   470.0   244.1  ``txb_in_data[220]``
+``txb_in_*``       hold             154.1  154.1         0.0     168.2     0.0    33.3  ``txb_in_data[242]``
+``cfg_in_*``       setup            221.8  221.8         0.0     239.5  1000.0  1111.0  ``cfg_in_valid``
+``cfg_in_*``       hold              -0.7   -0.7         0.0       7.3     0.0    59.1  ``cfg_in_data[7]``
+``cfg_out_ready``  setup            238.0  238.0         0.0     256.6  1000.0  1094.0  ``cfg_out_ready``
+``cfg_out_ready``  hold               9.0    9.0         0.0      16.7     0.0    49.7  ``cfg_out_ready``
+``scan_*``         setup             48.8   48.8         0.0      57.9   470.6   270.8  ``scan_in[0]``
+``scan_*``         hold             114.7  114.7         0.0     131.6     0.0    69.8  ``scan_in[7]``
+``dout_*``         clock-to-output  399.5  399.7        -0.3     419.7   375.0   328.0  ``dout_lock``
+``txb_out_*``      clock-to-output  438.2  439.6        -2.5     461.6   470.0   191.1  ``txb_out_data[42]``
+``cfg_out_*``      clock-to-output  191.1  191.3        -0.6     200.9  1000.0  1298.5  ``cfg_out_valid``
+``cfg_in_ready``   clock-to-output  291.7  292.0        -0.3     306.6  1000.0  1192.9  ``cfg_in_ready``
+``scan_out``       clock-to-output  381.4  381.7        -0.3     400.7   470.6   251.3  ``scan_out[8]``
 =================  ===============  =====  =====  ==========  ========  ======  ======  ====================
 
-Corner FF, mean clock arrival 173.8 ps on ``clk_dsp`` and 61.1 ps on ``clk_cfg``.
+Corner TT, mean clock arrival 209.5 ps on ``clk_dsp`` and 74.4 ps on ``clk_cfg``.
+
+=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
+Ports              Check            Model  Block  Difference  With OCV  Budget  Margin  Worst port
+=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
+``din_*``          setup            -39.9  -39.9         0.0     -25.7   425.0   337.4  ``din_data[45]``
+``din_*``          hold             106.0  106.0         0.0     118.5     0.0    50.1  ``din_data[120]``
+``txb_in_*``       setup            -42.6  -42.6         0.0     -27.5   470.0   294.2  ``txb_in_data[164]``
+``txb_in_*``       hold             127.4  127.4         0.0     139.5     0.0    29.1  ``txb_in_data[242]``
+``cfg_in_*``       setup            158.9  158.9         0.0     172.5  1000.0  1189.4  ``cfg_in_valid``
+``cfg_in_*``       hold              10.3   10.3         0.0      16.6     0.0    38.5  ``cfg_in_data[7]``
+``cfg_out_ready``  setup            178.6  178.6         0.0     193.0  1000.0  1168.9  ``cfg_out_ready``
+``cfg_out_ready``  hold              16.1   16.1         0.0      22.3     0.0    32.8  ``cfg_out_ready``
+``scan_*``         setup             38.8   38.8         0.0      46.5   470.6   318.9  ``scan_in[5]``
+``scan_*``         hold             109.9  109.9         0.0     123.5     0.0    45.0  ``scan_in[7]``
+``dout_*``         clock-to-output  315.3  315.5        -0.3     331.3   375.0   383.5  ``dout_lock``
+``txb_out_*``      clock-to-output  356.2  357.6        -2.2     375.4   470.0   244.3  ``txb_out_data[42]``
+``cfg_out_*``      clock-to-output  150.1  150.3        -0.6     157.8  1000.0  1330.3  ``cfg_out_valid``
+``cfg_in_ready``   clock-to-output  228.0  228.3        -0.3     239.7  1000.0  1248.4  ``cfg_in_ready``
+``scan_out``       clock-to-output  307.1  307.3        -0.3     322.7   470.6   296.4  ``scan_out[8]``
+=================  ===============  =====  =====  ==========  ========  ======  ======  ====================
+
+Corner FF, mean clock arrival 176.5 ps on ``clk_dsp`` and 63.1 ps on ``clk_cfg``.
 
 Using the model
 ---------------
@@ -126,9 +126,9 @@ Using the model
 Three properties of the model matter at the top:
 
 - The arcs carry no OCV. The top's own derates must be applied to ``foe``, because OCV adds up
-  to 31 ps to clock to output at SS (``txb_out_*``, 602 ps against 633 ps in run 15).
+  to 30 ps to clock to output at SS (``txb_out_*``, 576 ps against 606 ps in run 89).
 - The clock pins carry the clock-tree insertion as ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` (240 ps and 360 ps on ``clk_dsp`` at SS in run 10's model). Under a propagated clock
+  ``max_clock_tree_path`` (233 ps and 337 ps for a rising ``clk_dsp`` at SS in run 89's model). Under a propagated clock
   the check arcs apply as written. Under an ideal clock OpenSTA takes the internal registers to
   be clocked at the ideal edge and moves the checks earlier by the insertion.
 - Each output has a single clock-to-output arc, which is the latest path. With OCV the earliest
