@@ -94,9 +94,9 @@ stand. With the specification's SRAM powers it is 90 mA, 41 mA north and
 the edges in proportion to its distance from them (``scripts/power_split.py``).
 
 The block's static IR drop is held within 3% of each rail (18.9 mV at
-0.63 V, SS), measured from those edge points with ideal supplies there: 2.41% on VDD and
-2.31% on VSS in the sign-off count, and 2.46% and 2.33% with the specification's
-SRAM powers (``make ir-drop``). In a hierarchy the limit is
+0.63 V, SS), measured from those edge points with ideal supplies there:
+2.41% on VDD and 2.31% on VSS in the sign-off count, and 2.53% and 2.40% with
+the specification's SRAM powers (``make ir-drop``). In a hierarchy the limit is
 shared between the levels, since their drops add, so the drop of the chip
 grid up to the edges must fit in the chip's own share.
 
@@ -120,8 +120,8 @@ Clock            SS          TT          FF
 ``clk_cfg``      115.3 ps    85.9 ps     70.1 ps
 ===============  ==========  ==========  ==========
 
-At SS the ``clk_dsp`` registers and SRAMs are reached between 261 and
-406 ps after the port (``make metrics``). The 18 acquisition SRAMs sit behind clock
+At SS the ``clk_dsp`` registers and SRAMs are reached between 253 and
+403 ps after the port (``make metrics``). The 18 acquisition SRAMs sit behind clock
 gates of their own and are clocked one gate delay after their registers. The
 clock-pin slew is at most 58.8 ps at TT, against a limit of 60 ps.
 

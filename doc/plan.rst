@@ -469,9 +469,9 @@ The parts are rounded. The sign-off command's own ``ir`` check takes each
 SRAM's Liberty power instead, which charges 1.345 pJ on every clock edge.
 Up to release 1.0 that gave 55.9 mW for the SRAMs and 3.7% at the delay
 line's register files. With a clock gate at each acquisition SRAM and the
-register files in row S, run 15 counts 19.6 mW for the SRAMs and 53.8 mW in
-all, and the check gives 2.40% on VDD and 2.31% on VSS
-(``runs/13_power_diagnosis.rst``, ``runs/15_release.rst``). ``make ir-drop``
+register files in row S, run 89 counts 19.5 mW for the SRAMs and 54.0 mW in
+all, and the check gives 2.41% on VDD and 2.31% on VSS
+(``runs/13_power_diagnosis.rst``, ``runs/89_release.rst``). ``make ir-drop``
 keeps the specification's SRAM powers as a second count.
 
 Most of the logic sits between y = 40 and 130 um. The SRAMs draw their
@@ -656,9 +656,9 @@ crossings, a few hundred flops, so one chain serves it. Nine chains on
 ``clk_dsp`` take up to 9,000 flops, which covers the expected count: the
 transmit pipe alone has 2 x 257 = 514 flops and the macro read registers 960.
 That gives 10 chains, ``scan_in[9:0]`` and ``scan_out[9:0]``, with chains 0
-to 8 on ``clk_dsp`` and chain 9 on ``clk_cfg``. The frozen RTL has 8,414
-flops, and run 04 stitched nine ``clk_dsp`` chains of 904 or 905 flops and
-one ``clk_cfg`` chain of 273.
+to 8 on ``clk_dsp`` and chain 9 on ``clk_cfg``. The RTL of release 1.2 has
+8,434 flops, stitched into nine ``clk_dsp`` chains of 906 or 907 flops and
+one ``clk_cfg`` chain of 274 (run 89).
 
 Figures measured by the project
 -------------------------------
