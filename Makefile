@@ -41,6 +41,11 @@ signoff: $(FOE_BUILD)/final.gds $(FOE_BUILD)/final.v signoff/power_sources.toml
 ci:
 	scripts/ci.sh
 
+# The top-level bench at FFT_MULTS, every run of design.json, in build/bench/fft<N>
+.PHONY: bench
+bench:
+	FFT_MULTS=$(FFT_MULTS) scripts/bench.sh
+
 tech: $(TECH_FILES)
 
 synth: $(FOE_BUILD)/1_synth.v

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: function sign-off, flow through placement, early sign-off, floorplan targets
+# Landing checks: function sign-off, the bench with two multipliers, flow through placement,
+# early sign-off, floorplan targets
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -33,6 +34,7 @@ signoff_only() {
 mkdir -p build/ci
 
 step function signoff_only build/ci/function --only lock,design,bench,coverage,mutants
+step bench_fft2 make bench FFT_MULTS=2
 step place make place
 step early signoff_only build/ci/early --early build/foe/5_place.odb
 step floorplan make check_floorplan

@@ -1460,13 +1460,25 @@ module foe_tb;
       $display("%0d sets compared with the model, %0d rotations checked", expect_compared, rotations_checked);
   endtask
 
-  // offsets: +3 bins from reset, then -501 bins after a clk_dsp reset
+  // offsets: +3 bins from reset; then, after a clk_dsp reset that meets the pilot tracker at
+  // +3 bins, every output field of the track case against the model from set 0, as from
+  // power-up; then -501 bins after another clk_dsp reset
   task automatic run_offsets();
     int end_set;
     start_run("offsets_p3");
     twiddle_load_all();
     play_case(end_set);
     finish_case(end_set);
+    tol_enabled = 1'b0;
+    dsp_reset_into_case("track");
+    load_expected("track");
+    wait_until_set(expect_sets + cur_delay + 8);
+    expect_enabled = 1'b0;
+    if (expect_compared != expect_sets)
+      report($sformatf("%0d of %0d sets of track compared with the model after the reset", expect_compared,
+                       expect_sets));
+    else
+      $display("%0d sets of track compared with the model after the reset", expect_compared);
     dsp_reset_into_case("offsets_m501");
     play_case(end_set);
     finish_case(end_set);

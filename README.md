@@ -41,6 +41,21 @@ The bench's `reset_dsp` and `reacq` runs hold tests of the two RTL repairs,
 which fail on release 1.1's RTL (`tb/README.rst`). No ECO or metal-change
 script exists, so none is left outside the build.
 
+Tests added after release 1.2, with no change to the RTL, constraints or
+flow (`tb/README.rst`):
+
+- The `offsets` run resets clk_dsp while the pilot tracker runs at bin +3
+  and then compares every output field of the `track` case with the model
+  from set 0. It fails when the reset of the mixer count in
+  `rtl/pil_mixer.v` is removed, or when the comb 3 enable of
+  `rtl/pil_cic.v` is inverted at its delay register; neither shows after
+  power-up.
+- `make bench FFT_MULTS=2` (`scripts/bench.sh`), which `make ci` runs,
+  simulates every bench run with two FFT multipliers, which the sign-off
+  bench, at the RTL's default of one, does not reach. All twelve runs pass,
+  and the run fails when the power pass of `rtl/acq_butterfly.v` loses its
+  X operand.
+
 Run 89 ran `make signoff` once from a fresh clone of `aa286d9` with an empty
 `build/` (`runs/89_release.rst`). It ended in **SIGNOFF OPEN** with 28
 checks passed and only `mutants` open, and every own check passed, the scan
@@ -103,8 +118,9 @@ Closed:
   review table (`doc/design_review.rst`).
 - Bit-accurate reference model (`model/`) and its test cases (`tests/cases/`).
 - The RTL at full size, `FFT_MULTS = 1`, on the frozen outline.
-- The self-checking testbench: all twelve runs pass on the RTL and, from
-  every start state, on both netlists.
+- The self-checking testbench: all twelve runs pass on the RTL, also with
+  two FFT multipliers, and, from every start state, on both netlists (run 89,
+  before `offsets` gained its reset segment).
 - The flow from synthesis to GDS (`make gds`), with scan, clock trees,
   routing and the GDS streamed with every routed wire and via.
 - Static IR drop in both counts: the sign-off `ir` check passes with the
@@ -135,6 +151,11 @@ Weaknesses that pass today:
 - The bench's alias cases run without noise, and `alias_absent` fails the
   release 1.1 RTL only for some places of the pilot's return, which the
   bench's timing before it decides (`runs/88_repairs.rst`).
+- The `offsets` test of the mixer count's reset needs the reset to meet a
+  count other than 0. The count is 3k modulo 512 after k cycles at bin +3,
+  so one bench seed in 512 would miss it; the default seed does not.
+- Two FFT multipliers are simulated in Verilator on the RTL only: the
+  sign-off's coverage, mutant and gate-level checks and the layout use one.
 - After a `DELAY` write the bench does not judge `dout_phase`, `dout_freq`
   and `dout_lock` for 72 cycles, although the specification keeps their
   rules there.
@@ -173,7 +194,8 @@ M4 pitches in height, which gives an aspect of 1.247.
 
 The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run signoff/foe.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement (`make place`), `signoff run --early` on the placed
+the bench with two FFT multipliers (`make bench FFT_MULTS=2`), the flow
+through placement (`make place`), `signoff run --early` on the placed
 database and `make check_floorplan`, and ends with a pass and fail count.
 
 | Command | Result |
@@ -186,6 +208,7 @@ database and `make check_floorplan`, and ends with a pass and fail count.
 | `make view-check` | reads the views back: each SDC alone on the netlist, each timing model against the block within 5 ps and against the port budgets |
 | `make signoff` | the flow to GDS, `signoff run` and the own checks, with the scan shift on the final netlist; fails where one fails |
 | `make own-checks` | scan shift (of the placed database unless `SCAN_DB` names another), four-state reset, metrics, layers, pilot latency, IR drop at the specification's SRAM powers, SRAM gate test-pin proof |
+| `make bench FFT_MULTS=2` | every bench run in Verilator against a copy of `foe.v` with that `FFT_MULTS` default, in `build/bench/fft2/`; fails unless each ends in BENCH PASS |
 | `make gate-test-pin` | proves that an SRAM gate's test pin held high changes no output of its wrapper (`tests/gate_test_pin/`) |
 | `make check_floorplan picture final_picture floorplan_picture` | floorplan and scan targets, layout pictures |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
