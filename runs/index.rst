@@ -99,14 +99,15 @@ Run    Change                                  Stage      WNS (ps)  TNS (ns)   H
 87     ``mutants`` 71st try, sources only      mutants    n/a       n/a        n/a    n/a       n/a    n/a       n/a
 88     RESET and re-seed repairs               sign-off   +17.4     0          +5.3   0         0      21,074    88,249
 89     ``make signoff``, clean, at aa286d9     sign-off   +17.4     0          +5.3   0         0      21,074    88,249
+90     ``make signoff``, clean, at 5b673f2     sign-off   +17.4     0          +5.3   0         0      21,074    88,249
 =====  ======================================  =========  ========  =========  =====  ========  =====  ========  ==========
 
 Areas include the 9,597 um2 of macros (run 01 gives Liberty's figure). The
-records are ``01_first_synthesis.rst`` to ``89_release.rst``, with the IR
+records are ``01_first_synthesis.rst`` to ``90_tests.rst``, with the IR
 split of run 11 in ``11_ir_diagnosis.rst`` and the power split of run 12 in
 ``13_power_diagnosis.rst``. Runs 05 and
 06 give the flow's own timing, which up to run 10 was reported without the
-extracted parasitics (see the run 11 record), runs 07, 09 to 16, 77, 88 and 89 the
+extracted parasitics (see the run 11 record), runs 07, 09 to 16, 77 and 88 to 90 the
 signoff command's (setup at SS, hold at the worse of SS and FF). DRC counts
 the router's violations up to run 07 and the deck's judged markers after the
 GDS carried the routing (run 09: 37 of M7.W.2). A route of run 09 that ran out

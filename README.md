@@ -22,7 +22,7 @@ grid and the wires are left out; `runs/89_final.png` shows them.
 ## Release 1.2
 
 Release 1.2 is commit `aa286d9`, at which run 89 ran `make signoff`; the
-commit that adds run 89's record and this README changes no file that the
+commit that added run 89's record (`3096e78`) changed no file that the
 build or the sign-off reads. It repairs three faults of release 1.1
 (`c64ec42`) and is laid out again from synthesis with the same flow
 (`runs/88_repairs.rst`):
@@ -41,8 +41,8 @@ The bench's `reset_dsp` and `reacq` runs hold tests of the two RTL repairs,
 which fail on release 1.1's RTL (`tb/README.rst`). No ECO or metal-change
 script exists, so none is left outside the build.
 
-Tests added after release 1.2, with no change to the RTL, constraints or
-flow (`tb/README.rst`):
+Commit `5b673f2` adds tests after release 1.2, with no change to the RTL,
+constraints or flow (`tb/README.rst`):
 
 - The `offsets` run resets clk_dsp while the pilot tracker runs at bin +3
   and then compares every output field of the `track` case with the model
@@ -53,7 +53,7 @@ flow (`tb/README.rst`):
 - `make bench FFT_MULTS=2` (`scripts/bench.sh`), which `make ci` runs,
   simulates every bench run with two FFT multipliers, which the sign-off
   bench, at the RTL's default of one, does not reach. All twelve runs pass,
-  and the run fails when the power pass of `rtl/acq_butterfly.v` loses its
+  and the step fails when the power pass of `rtl/acq_butterfly.v` loses its
   X operand.
 
 Run 89 ran `make signoff` once from a fresh clone of `aa286d9` with an empty
@@ -63,6 +63,13 @@ shift of the final netlist among them. The `record` check passed against
 `runs/signoff.csv`, which run 88 wrote, and every figure equals run 88's.
 `signoff run --release` on run 89's database gave SIGNOFF FAIL on `mutants`
 alone, and `make views` and `make view-check` passed at SS, TT and FF.
+
+Run 90 ran `make signoff` once from a fresh clone of `5b673f2` with an
+empty `build/` (`runs/90_tests.rst`): SIGNOFF OPEN, 28 passed, only
+`mutants` open with the same five survivors, every own check passed, and
+the figures line equals run 89's. The `gatesim` check ran the new
+`offsets` segment on both netlists from every start. `--release`, `make
+views` and `make view-check` were not run again for it.
 
 The block is **not signed off**: one item stays open, as listed in
 `signoff/pending`:
@@ -79,7 +86,8 @@ Earlier releases stay buildable from their commits: release 1.1 is `c64ec42`
 
 ## Targets and results
 
-Figures come from run 89, the release run of release 1.2, at `aa286d9`. Every
+Figures come from run 89, the release run of release 1.2, at `aa286d9`; run
+90, at `5b673f2`, gave the same sign-off figures and pictures. Every
 figure that involves the SRAMs rests on their typical-only views and is an
 estimate.
 
@@ -119,8 +127,8 @@ Closed:
 - Bit-accurate reference model (`model/`) and its test cases (`tests/cases/`).
 - The RTL at full size, `FFT_MULTS = 1`, on the frozen outline.
 - The self-checking testbench: all twelve runs pass on the RTL, also with
-  two FFT multipliers, and, from every start state, on both netlists (run 89,
-  before `offsets` gained its reset segment).
+  two FFT multipliers, and, from every start state, on both netlists (run
+  90).
 - The flow from synthesis to GDS (`make gds`), with scan, clock trees,
   routing and the GDS streamed with every routed wire and via.
 - Static IR drop in both counts: the sign-off `ir` check passes with the
@@ -132,8 +140,8 @@ Closed:
   track shares, removed layers, pilot latency, clock insertion and skew, IR
   drop and the SRAM gate test-pin proof.
 - Hand-off views (`make views`) and their read-back check (`make view-check`).
-- CI (`make ci`) passes in a fresh clone with an empty `HOME`, at `aa286d9`
-  (4 passed, 0 failed, 16 minutes).
+- CI (`make ci`) passes in a fresh clone with an empty `HOME`, at `5b673f2`
+  (5 passed, 0 failed, 27 minutes on seven cores beside run 90).
 
 Open:
 - The sign-off `mutants` check on all modules, a `tool:` row in
